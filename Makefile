@@ -113,7 +113,7 @@ FINAL_SOURCE = 6_eco.odb
 $(eval $(call inputs,final,$(BUILD_DIR)/$(FINAL_SOURCE) flow/final.tcl flow/route_picture.tcl $(ROUTE_SCRIPTS) $(CONSTRAINTS)))
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/inputs/final.sha256
-	$(TIME) FINAL_SOURCE=$(FINAL_SOURCE) $(OPENROAD) -log $(BUILD_DIR)/logs/6_final.log flow/final.tcl
+	FINAL_SOURCE=$(FINAL_SOURCE) $(TIME) $(OPENROAD) -log $(BUILD_DIR)/logs/6_final.log flow/final.tcl
 	for mode in func shift; do \
 	    REPORT_DB=$@ REPORT_STAGE=route REPORT_MODE=$$mode REPORT_SPEF='$(BUILD_DIR)/views/kpsd_{corner}.spef' \
 	        $(OPENROAD) -log $(BUILD_DIR)/logs/6_final_$$mode.log flow/timing_report.tcl || exit 1; \
@@ -123,7 +123,9 @@ $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v: $(BUILD_DIR)/6_final.odb ;
 # GDS
 # KLayout finds the LEFs of its technology file relative to the DEF's
 # folder, so both are given by their real paths; a LEF that it misses costs
-# the GDS its vias with a warning only, so a warning stops the stage.
+# the GDS its vias with a warning only, so a warning stops the stage. The
+# SRAM bit-cell masters that have no GDS (GDS_ALLOW_EMPTY) and the closed
+# strip's placement blockage, which has no layer, are expected.
 SRAM_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 
 $(BUILD_DIR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
@@ -136,7 +138,7 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def $(BUILD_DIR)/klayout.lyt
 	    -rd in_files="$(GDS_FILES) $(SRAM_GDS)" -rd seal_file= -rd out_file=$@ \
 	    -rd tech_file=$$(realpath $(BUILD_DIR)/klayout.lyt) -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/logs/6_gds.log 2>&1
-	! grep -i "warning" $(BUILD_DIR)/logs/6_gds.log | grep -v "GDS_ALLOW_EMPTY"
+	! grep -i "warning" $(BUILD_DIR)/logs/6_gds.log | grep -v "GDS_ALLOW_EMPTY\|purpose 'BLOCKAGE'"
 
 # hand-off views
 # Each Liberty view comes from a session that holds its own corner alone.

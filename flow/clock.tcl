@@ -383,7 +383,6 @@ proc leg_excess {leg related window} {
     set high [expr {min($slow_least - $least - $guard, ($fast_least - $floor - $guard) / $ratio)}]
     expr {($low + $high) / 2}
 }
-}
 
 # The delay cells that feed a leg buffer, nearest first.
 proc leg_delays {leg} {
@@ -408,27 +407,14 @@ proc resize_delay {cell cells step} {
     return 1
 }
 
-# The delay cells ahead of the register tree.
-proc register_delays {register_root} {
-    set found {}
-    set driver [net_driver [$register_root getNet]]
-    while {$driver ne "" && [string match clkdly_registers_* [[$driver getInst] getName]]} {
-        lappend found [$driver getInst]
-        set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
-    }
-    return $found
-}
-
 # Delay cells ahead of each leg buffer until its leads sit midway in the
 # window. All legs take a step in each pass. A leg that lags too much takes
-# the largest cell that its excess holds, or with resize set, has its
-# smallest cell taken a size up. A leg that lags too little, or whose last
-# cell overshot, has a cell taken a size down; where no leg has one left,
-# the register tree is delayed behind its root. Cells are resized rather
-# than removed, because the timer can keep stale parasitics on a net that
-# takes the place of a deleted one, and resize alone changes no connection,
-# so that extracted parasitics stay valid.
-proc tune_legs {legs related window cells register_root before after resize} {
+# the largest cell that its excess holds. A leg that lags too little, or
+# whose last cell overshot, has a cell taken a size down; where no leg has
+# one left, the register tree is delayed behind its root. Cells are resized
+# rather than removed, because the timer can keep stale parasitics on a net
+# that takes the place of a deleted one.
+proc tune_legs {legs related window cells register_root before after} {
     set guard [lindex $window end]
     set names [lmap entry $cells {lindex $entry 0}]
     for {set pass 0} {$pass < 32} {incr pass} {
@@ -436,8 +422,7 @@ proc tune_legs {legs related window cells register_root before after resize} {
         set stuck 0
         foreach leg $legs {
             set excess [leg_excess $leg $related $window]
-            set chain [leg_delays $leg]
-            if {$excess > $guard && !$resize} {
+            if {$excess > $guard} {
                 foreach entry $cells {
                     lassign $entry name delay
                     if {$delay <= $excess + $guard} {
@@ -445,16 +430,9 @@ proc tune_legs {legs related window cells register_root before after resize} {
                         break
                     }
                 }
-            } elseif {$excess > $guard} {
-                foreach cell $chain {
-                    if {[lsearch -exact $names [[$cell getMaster] getName]] > 0} {
-                        lappend steps $leg grow $cell
-                        break
-                    }
-                }
             } elseif {$excess < -$guard} {
                 set shortened 0
-                foreach cell $chain {
+                foreach cell [leg_delays $leg] {
                     if {[lsearch -exact $names [[$cell getMaster] getName]] < [llength $names] - 1} {
                         lappend steps $leg shorten $cell
                         set shortened 1
@@ -470,35 +448,14 @@ proc tune_legs {legs related window cells register_root before after resize} {
             break
         }
         uplevel #0 $before
-        if {$stuck && ![llength $steps]} {
-            set grown 0
-            if {$resize} {
-                foreach cell [register_delays $register_root] {
-                    if {[resize_delay $cell $cells -1]} {
-                        set grown 1
-                        break
-                    }
-                }
-            } else {
-                insert_delay $register_root [[ord::get_db] findMaster [lindex $cells end-1 0]] [fresh_name clkdly_registers]
-                set grown 1
-            }
-            if {!$grown} {
-                uplevel #0 $after
-                break
-            }
+        if {![llength $steps]} {
+            insert_delay $register_root [[ord::get_db] findMaster [lindex $cells end-1 0]] [fresh_name clkdly_registers]
         }
         foreach {leg action what} $steps {
-            switch $action {
-                insert {
-                    insert_delay [$leg findITerm A] [[ord::get_db] findMaster $what] [fresh_name "[$leg getName]_delay"]
-                }
-                grow {
-                    resize_delay $what $cells -1
-                }
-                shorten {
-                    resize_delay $what $cells 1
-                }
+            if {$action eq "insert"} {
+                insert_delay [$leg findITerm A] [[ord::get_db] findMaster $what] [fresh_name "[$leg getName]_delay"]
+            } else {
+                resize_delay $what $cells 1
             }
         }
         uplevel #0 $after

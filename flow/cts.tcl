@@ -191,7 +191,7 @@ foreach term [net_loads [$block findNet clknet_root_clk]] {
     }
 }
 tune_legs $legs $related $macro_window $macro_delay_cells $register_root \
-    {} {detailed_placement; estimate_parasitics -placement} 0
+    {} {detailed_placement; estimate_parasitics -placement}
 detailed_placement
 
 # timing repair

@@ -35,12 +35,16 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 remove_fillers
 global_route -start_incremental
 
-# macro clock lead against the extracted wires
-# The routed macro branch and the routed register tree differ from their
-# estimates by different amounts, so the legs' delay cells are set once
-# more. A cell that changes size keeps its place until the legalization
-# below, and a new one stands beside its leg buffer.
+# clock tree against the extracted wires
+# The routed clock nets differ from their estimates by different amounts
+# from net to net, so the registers are balanced once more and the legs'
+# delay cells set again. The timer keeps the extracted wires of the nets
+# that a pad or delay cell splits, and a new cell stands beside the cell
+# that it feeds until the legalization below.
 unset_timing_derate
+foreach port {clk reg_clk} {
+    balance_groups $port [register_groups $port] [[ord::get_db] findMaster $clock_pad_buffer] $clock_pad_delay {} {}
+}
 set legs {}
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
@@ -55,7 +59,7 @@ foreach term [net_loads [$block findNet clknet_root_clk]] {
     }
 }
 set related [macro_related $macro_clock_pins]
-tune_legs $legs $related $macro_window $macro_delay_cells $register_root {} {} 1
+tune_legs $legs $related $macro_window $macro_delay_cells $register_root {} {}
 set report [open $::env(BUILD_DIR)/reports/eco_clock.txt w]
 foreach leg $legs {
     puts $report [format "macro leg %s: lead %.3f to %.3f ns slow, %.3f to %.3f ns fast" [$leg getName] {*}[leg_leads $leg $related]]
@@ -90,8 +94,10 @@ foreach inst $locked {
 }
 
 # Every signal wire is taken up and routed again along the updated guides.
-# Wires of only the changed nets, kept around them, left the router with
-# off-grid stubs at moved pins (DRT-1010).
+# Taking up only the nets on changed cells and on macro and block pins left
+# the router with off-grid access patches that it reads as non-orthogonal
+# wires (DRT-1010), or with nets that fail its connectivity check
+# (DRT-0206).
 set rerouted 0
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {

@@ -26,7 +26,7 @@ foreach bterm [$block getBTerms] {
         continue
     }
     foreach term [[$bterm getNet] getITerms] {
-        set cell [odb::dbInst_create $block $diode "[$bterm getName]_diode[incr diodes]"]
+        set cell [odb::dbInst_create $block $diode input_diode_[incr diodes]]
         [$cell findITerm A] connect [$bterm getNet]
         lassign [[$term getInst] getLocation] x y
         $cell setLocation $x $y
@@ -74,7 +74,7 @@ foreach term [net_loads [$block findNet clknet_root_clk]] {
     }
 }
 set related [macro_related $macro_clock_pins]
-tune_legs $legs $related $macro_window $macro_delay_cells $register_root $before $after 0
+tune_legs $legs $related $macro_window $macro_delay_cells $register_root $before $after
 set report [open $::env(BUILD_DIR)/reports/grt_clock.txt w]
 foreach leg $legs {
     puts $report [format "macro leg %s: lead %.3f to %.3f ns slow, %.3f to %.3f ns fast" [$leg getName] {*}[leg_leads $leg $related]]

@@ -65,7 +65,10 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_16
 set clock_buffer_distance 300.0
 set gate_cluster_diameter 300.0
-set clock_slew_limit 0.15
+# Leaf slew is judged on placement estimates, which routed leaves exceeded
+# by half, so the limit here is well below the 150 ps that the clock pins
+# must meet at the typical corner.
+set clock_slew_limit 0.09
 set clock_pad_buffer sg13g2_buf_4
 set clock_pad_delay 0.2
 
