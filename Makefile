@@ -157,11 +157,16 @@ $(VIEW_DIR)/kpsd.lef: $(BUILD_DIR)/inputs/views.sha256
 	cp $(BUILD_DIR)/6_final.gds $(VIEW_DIR)/kpsd.gds
 
 # sign-off of the whole flow, from synthesis to the views
+# The project's own checks follow: the macro clock lead on the clock-tree
+# database with estimated wires and on the final one with extracted wires.
+# SIGNOFF_FLAGS may add --record.
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD_DIR)/6_final.gds views
-	signoff run signoff/kpsd.toml --out build/signoff_full; verdict=$$?; \
-	$(MAKE) -k check-xprop check-scan check-lead check-tm2 SCAN_NETLIST=$(BUILD_DIR)/6_final.v \
-	    LEAD_DB=$(BUILD_DIR)/6_final.odb; checks=$$?; \
-	test $$verdict -eq 0 -a $$checks -eq 0
+	signoff run signoff/kpsd.toml --out build/signoff_full $(SIGNOFF_FLAGS); verdict=$$?; \
+	$(MAKE) -k check-xprop check-scan check-tm2 SCAN_NETLIST=$(BUILD_DIR)/6_final.v; checks=$$?; \
+	$(MAKE) check-lead LEAD_DB=$(BUILD_DIR)/5_cts.odb; tree=$$?; \
+	$(MAKE) check-lead LEAD_DB=$(BUILD_DIR)/6_final.odb LEAD_SPEF='$(VIEW_DIR)/kpsd_{corner}.spef'; final=$$?; \
+	test $$verdict -eq 0 -a $$checks -eq 0 -a $$tree -eq 0 -a $$final -eq 0
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -57,12 +57,14 @@ check-tm2: $(TM2_GDS)
 
 # macro clock lead at the slow and the fast corner, one session each
 # LEAD_SPEF may name extracted parasitics, with {corner} for the corner's name.
+# The logs are named after the database.
 LEAD_DB ?= $(BUILD_DIR)/5_cts.odb
 LEAD_SPEF ?=
+LEAD_LOG = $(CHECKS_DIR)/lead_$(basename $(notdir $(LEAD_DB)))
 check-lead: $(LEAD_DB)
 	@mkdir -p $(CHECKS_DIR)
-	LEAD_CORNER=slow LEAD_DB=$(LEAD_DB) LEAD_SPEF='$(LEAD_SPEF)' $(OPENROAD) -log $(CHECKS_DIR)/lead_slow.log checks/check_lead.tcl; \
+	LEAD_CORNER=slow LEAD_DB=$(LEAD_DB) LEAD_SPEF='$(LEAD_SPEF)' $(OPENROAD) -log $(LEAD_LOG)_slow.log checks/check_lead.tcl; \
 	slow=$$?; \
-	LEAD_CORNER=fast LEAD_DB=$(LEAD_DB) LEAD_SPEF='$(LEAD_SPEF)' $(OPENROAD) -log $(CHECKS_DIR)/lead_fast.log checks/check_lead.tcl; \
+	LEAD_CORNER=fast LEAD_DB=$(LEAD_DB) LEAD_SPEF='$(LEAD_SPEF)' $(OPENROAD) -log $(LEAD_LOG)_fast.log checks/check_lead.tcl; \
 	fast=$$?; \
 	test $$slow -eq 0 -a $$fast -eq 0

@@ -62,19 +62,54 @@ proc split_groups {terms count} {
         [split_groups [lrange $sorted $cut end] [expr {$count - $first}]]]
 }
 
+# The sum of the width and height of the box around some pins.
+proc spread {terms} {
+    set xs {}
+    set ys {}
+    foreach term $terms {
+        lassign [$term getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+# Registers split into as few groups as keep each within a number of sinks
+# and within a spread, in microns.
+proc register_clusters {terms limit span} {
+    set span [ord::microns_to_dbu $span]
+    for {set count [expr {([llength $terms] + $limit - 1) / $limit}]} {$count < [llength $terms]} {incr count} {
+        set groups [split_groups $terms $count]
+        set fits 1
+        foreach group $groups {
+            if {[spread $group] > $span} {
+                set fits 0
+                break
+            }
+        }
+        if {$fits} {
+            return $groups
+        }
+    }
+    return [lmap term $terms {list $term}]
+}
+
 # Each group of loads gets its own copy of the driving buffer, fed from the
 # same net. The first group keeps the original buffer and net. A leaf's
 # copies stand at the centres of their groups; inside the tree they stay
 # beside the original, so that the wire that feeds them keeps its length.
-proc split_driver {driver groups spread} {
+# With keep set, the copies stand at their groups' centres and the original
+# stays where it is. The copies are returned.
+proc split_driver {driver groups spread {keep 0}} {
     set block [ord::get_db_block]
     set inst [$driver getInst]
     set input_net [[$inst findITerm A] getNet]
     set name [[$driver getNet] getName]
     lassign [$inst getLocation] x y
-    if {$spread} {
+    if {$spread && !$keep} {
         place_at $inst [centre [lindex $groups 0]]
     }
+    set copies {}
     set index 0
     foreach group [lrange $groups 1 end] {
         incr index
@@ -96,7 +131,9 @@ proc split_driver {driver groups spread} {
             $copy setLocation $x $y
             $copy setPlacementStatus PLACED
         }
+        lappend copies $copy
     }
+    return $copies
 }
 
 # A buffer beside a net's driver that takes over all of its loads.
@@ -244,8 +281,10 @@ proc fresh_name {prefix} {
 # Groups of registers that one delay moves together: a clock gate's
 # registers, delayed at the gate's clock input, and a leaf of ungated
 # registers, delayed at its buffer's input. A leaf that also drives gates,
-# buffers or macros first gets a copy of its buffer for the registers alone.
+# buffers or macros first gets copies of its buffer for the registers alone,
+# one beside each cluster of them.
 proc register_groups {port} {
+    global leaf_sinks leaf_span
     set block [ord::get_db_block]
     set groups {}
     foreach inst [$block getInsts] {
@@ -268,9 +307,13 @@ proc register_groups {port} {
             continue
         }
         if {[llength $others]} {
-            split_driver [net_driver $leaf] [list $others $registers] 1
+            set clusters [register_clusters $registers $leaf_sinks $leaf_span]
+            foreach copy [split_driver [net_driver $leaf] [list $others {*}$clusters] 1 1] cluster $clusters {
+                lappend groups [$copy findITerm A] $cluster
+            }
+        } else {
+            lappend groups [[[net_driver $leaf] getInst] findITerm A] $registers
         }
-        lappend groups [[[net_driver [[lindex $registers 0] getNet]] getInst] findITerm A] $registers
     }
     return $groups
 }
@@ -372,16 +415,14 @@ proc leg_leads {leg related} {
     list [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast]
 }
 
-# The delay that a leg should gain (negative: lose) so that its leads sit
-# midway in what the window allows: the slow leads between the window's
-# ends, and the fast leads above their floor, which move by the ratio of
-# fast to slow delay when the leg's delay changes.
-proc leg_excess {leg related window} {
-    lassign [leg_leads $leg $related] slow_least slow_most fast_least
-    lassign $window least most floor ratio guard
-    set low [expr {$slow_most - $most + $guard}]
-    set high [expr {min($slow_least - $least - $guard, ($fast_least - $floor - $guard) / $ratio)}]
-    expr {($low + $high) / 2}
+# The least margin that a leg's leads keep to the window if its macros'
+# clock comes a given delay later: slow leads above the window's low end
+# and below its high end, and fast leads above their floor. A leg's delay
+# moves its fast leads by the ratio of fast to slow delay.
+proc leg_margin {leads window delay} {
+    lassign $leads slow_least slow_most fast_least
+    lassign $window least most floor ratio
+    expr {min($slow_least - $delay - $least, $most - $slow_most + $delay, $fast_least - $ratio * $delay - $floor)}
 }
 
 # The delay cells that feed a leg buffer, nearest first.
@@ -407,41 +448,52 @@ proc resize_delay {cell cells step} {
     return 1
 }
 
-# Delay cells ahead of each leg buffer until its leads sit midway in the
-# window. All legs take a step in each pass. A leg that lags too much takes
-# the largest cell that its excess holds. A leg that lags too little, or
-# whose last cell overshot, has a cell taken a size down; where no leg has
-# one left, the register tree is delayed behind its root. Cells are resized
-# rather than removed, because the timer can keep stale parasitics on a net
-# that takes the place of a deleted one.
+# Delay cells ahead of each leg buffer, chosen for the largest least margin
+# to the window. In each pass every leg weighs its choices by their nominal
+# delays: no change, a new cell of each size, or the nearest of its cells
+# that has a smaller size taken a size down. A leg whose margin is below the
+# guard takes the best choice if that gains more than a tenth of the guard.
+# A leg whose leads are too short, so that less delay would gain, and that
+# has no cell left to shorten, has the register tree delayed behind its
+# root, once no leg has a step. Cells are resized rather than
+# removed, because the timer can keep stale parasitics on a net that takes
+# the place of a deleted one.
 proc tune_legs {legs related window cells register_root before after} {
     set guard [lindex $window end]
     set names [lmap entry $cells {lindex $entry 0}]
+    set delays [lmap entry $cells {lindex $entry 1}]
     for {set pass 0} {$pass < 32} {incr pass} {
         set steps {}
         set stuck 0
         foreach leg $legs {
-            set excess [leg_excess $leg $related $window]
-            if {$excess > $guard} {
-                foreach entry $cells {
-                    lassign $entry name delay
-                    if {$delay <= $excess + $guard} {
-                        lappend steps $leg insert $name
-                        break
+            set leads [leg_leads $leg $related]
+            set now [leg_margin $leads $window 0.0]
+            if {$now >= $guard} {
+                continue
+            }
+            set best {}
+            set best_margin [expr {$now + $guard / 10.0}]
+            foreach name $names delay $delays {
+                set margin [leg_margin $leads $window $delay]
+                if {$margin > $best_margin} {
+                    set best [list insert $name]
+                    set best_margin $margin
+                }
+            }
+            foreach cell [leg_delays $leg] {
+                set index [lsearch -exact $names [[$cell getMaster] getName]]
+                if {$index >= 0 && $index < [llength $names] - 1} {
+                    set delay [expr {[lindex $delays [expr {$index + 1}]] - [lindex $delays $index]}]
+                    if {[leg_margin $leads $window $delay] > $best_margin} {
+                        set best [list shorten $cell]
                     }
+                    break
                 }
-            } elseif {$excess < -$guard} {
-                set shortened 0
-                foreach cell [leg_delays $leg] {
-                    if {[lsearch -exact $names [[$cell getMaster] getName]] < [llength $names] - 1} {
-                        lappend steps $leg shorten $cell
-                        set shortened 1
-                        break
-                    }
-                }
-                if {!$shortened} {
-                    set stuck 1
-                }
+            }
+            if {[llength $best]} {
+                lappend steps $leg {*}$best
+            } elseif {[leg_margin $leads $window -$guard] > $best_margin} {
+                set stuck 1
             }
         }
         if {![llength $steps] && !$stuck} {

@@ -72,8 +72,9 @@ foreach inst [$block getInsts] {
 }
 
 # leaf size, fanout and slew
-# A leaf with a sink in the labeler region keeps to that region's cluster
-# size. A leaf that drives more sinks than its cluster allows, or whose slew at
+# Registers that share a net with buffers or gates get copies of its
+# buffer, each beside a cluster of them. A leaf with a sink in the labeler
+# region keeps to that region's cluster size. A leaf that drives more sinks than its cluster allows, or whose slew at
 # the slow corner passes the clock slew limit, gets copies of its buffer,
 # each beside its share of the sinks. A buffer inside the tree that drives
 # more than the fanout limit is copied in place.
@@ -100,6 +101,26 @@ for {set pass 0} {$pass < 4} {incr pass} {
         set limit $leaf_sinks
         if {$leaf && [any_inside $loads $labeler_region]} {
             set limit $labeler_leaf_sinks
+        }
+        if {!$leaf} {
+            set registers {}
+            set others {}
+            foreach term $loads {
+                set master [[$term getInst] getMaster]
+                if {[$master isSequential] && [$master findMTerm GCLK] eq "NULL" && ![$master isBlock]} {
+                    lappend registers $term
+                } else {
+                    lappend others $term
+                }
+            }
+            if {[llength $registers]} {
+                if {[any_inside $registers $labeler_region]} {
+                    set limit $labeler_leaf_sinks
+                }
+                split_driver $driver [list $others {*}[register_clusters $registers $limit $leaf_span]] 1 1
+                incr splits
+                continue
+            }
         }
         set count [expr {([llength $loads] + $limit - 1) / $limit}]
         if {$leaf && $count == 1 && [llength $loads] > 1 && [worst_slew $loads] > $clock_slew_limit} {

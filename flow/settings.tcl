@@ -61,6 +61,10 @@ set place_density 0.55
 # flip-flops of the 8-connectivity revision.
 set leaf_sinks 8
 set labeler_leaf_sinks 6
+# Registers that the tree builder leaves on a net among buffers are given
+# buffers of their own, each within this spread (width plus height, in
+# microns), so that no clock pin hangs at the end of a long branch.
+set leaf_span 150.0
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_16
 set clock_buffer_distance 300.0
