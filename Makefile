@@ -157,13 +157,15 @@ $(VIEW_DIR)/kpsd.lef: $(BUILD_DIR)/inputs/views.sha256
 	cp $(BUILD_DIR)/6_final.gds $(VIEW_DIR)/kpsd.gds
 
 # sign-off of the whole flow, from synthesis to the views
-# The project's own checks follow: the macro clock lead on the clock-tree
+# The project's own checks follow: the floorplan targets on the placed
+# database, four-state simulation, scan shift on the final netlist, no
+# TopMetal2 in the GDS, and the macro clock lead on the clock-tree
 # database with estimated wires and on the final one with extracted wires.
 # SIGNOFF_FLAGS may add --record.
 SIGNOFF_FLAGS ?=
 signoff: $(BUILD_DIR)/6_final.gds views
 	signoff run signoff/kpsd.toml --out build/signoff_full $(SIGNOFF_FLAGS); verdict=$$?; \
-	$(MAKE) -k check-xprop check-scan check-tm2 SCAN_NETLIST=$(BUILD_DIR)/6_final.v; checks=$$?; \
+	$(MAKE) -k check-floorplan check-xprop check-scan check-tm2 SCAN_NETLIST=$(BUILD_DIR)/6_final.v; checks=$$?; \
 	$(MAKE) check-lead LEAD_DB=$(BUILD_DIR)/5_cts.odb; tree=$$?; \
 	$(MAKE) check-lead LEAD_DB=$(BUILD_DIR)/6_final.odb LEAD_SPEF='$(VIEW_DIR)/kpsd_{corner}.spef'; final=$$?; \
 	test $$verdict -eq 0 -a $$checks -eq 0 -a $$tree -eq 0 -a $$final -eq 0
