@@ -453,9 +453,11 @@ proc resize_delay {cell cells step} {
 # delays: no change, a new cell of each size, or the nearest of its cells
 # that has a smaller size taken a size down. A leg whose margin is below the
 # guard takes the best choice if that gains more than a tenth of the guard.
-# A leg whose leads are too short, so that less delay would gain, and that
-# has no cell left to shorten, has the register tree delayed behind its
-# root, once no leg has a step. Cells are resized rather than
+# A leg that leaves its window, with leads too short, so that less delay
+# would gain, and no cell left to shorten, has the register tree delayed
+# behind its root, once no leg has a step. That delay moves every leg, so
+# it waits for a real miss: with a leg merely inside its guard, it made
+# the legs take a cell each every third pass. Cells are resized rather than
 # removed, because the timer can keep stale parasitics on a net that takes
 # the place of a deleted one.
 proc tune_legs {legs related window cells register_root before after} {
@@ -465,9 +467,11 @@ proc tune_legs {legs related window cells register_root before after} {
     for {set pass 0} {$pass < 32} {incr pass} {
         set steps {}
         set stuck 0
+        set worst {}
         foreach leg $legs {
             set leads [leg_leads $leg $related]
             set now [leg_margin $leads $window 0.0]
+            lappend worst $now
             if {$now >= $guard} {
                 continue
             }
@@ -492,10 +496,12 @@ proc tune_legs {legs related window cells register_root before after} {
             }
             if {[llength $best]} {
                 lappend steps $leg {*}$best
-            } elseif {[leg_margin $leads $window -$guard] > $best_margin} {
+            } elseif {$now < 0 && [leg_margin $leads $window -$guard] > $best_margin} {
                 set stuck 1
             }
         }
+        puts [format "macro legs pass %d: least margin %.3f ns, %d steps%s" $pass [tcl::mathfunc::min {*}$worst] \
+            [expr {[llength $steps] / 3}] [expr {$stuck && ![llength $steps] ? ", register tree delayed" : ""}]]
         if {![llength $steps] && !$stuck} {
             break
         }

@@ -9,18 +9,13 @@ set block [ord::get_db_block]
 
 # parasitics of the routed wires
 # As in the final stage, the slow corner takes the capacitance up by 12%
-# and the fast corner down by 12%. Placement estimates come first, so that
-# the nets that the repair creates or changes are estimated; without them
-# the timer saw new nets with no wire at all, and a one-drive buffer was
-# left on 300 fF (run r04). The extracted wires then replace the estimates
-# of every net that they hold.
+# and the fast corner down by 12%.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(BUILD_DIR)/eco_typ.spef
 set nominal [open $::env(BUILD_DIR)/eco_typ.spef]
 set text [read $nominal]
 close $nominal
-estimate_parasitics -placement
 foreach {corner scale} {slow 1.12 fast 0.88} {
     set spef [open $::env(BUILD_DIR)/eco_$corner.spef w]
     puts -nonewline $spef [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
@@ -73,6 +68,16 @@ close $report
 read_sdc flow/constraints/kpsd_func.sdc
 
 # repair
+# Placement estimates come first, so that the nets that the repair creates
+# or changes are estimated; without them the timer saw new nets with no
+# wire at all, and a one-drive buffer was left on 300 fF (run r04). The
+# extracted wires then replace the estimates of every net that they hold.
+# The estimates are made once the clock edits are done: made before them,
+# the repair stopped on an inconsistent parasitics state (EST-0104).
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(BUILD_DIR)/eco_$corner.spef
+}
 # As in the earlier stages, scan_en and test_mode keep their hold checks only.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
