@@ -85,7 +85,9 @@ max = 2.0
 
 # The project's own layout checks, each on a damaged built file. make -o
 # keeps make from building that file, or the database that it comes from,
-# again from its stage.
+# again from its stage. check-lead has no entry while it fails on the
+# undamaged databases (signoff/pending): a fault needs a check that passes
+# without it. checks/faults/lead_fault.tcl holds its damage for then.
 [[fault]]
 name = "scan_enable_tied_off"
 needs = ["build/kpsd/6_final.v", "build/kpsd/6_final.odb"]
@@ -99,10 +101,3 @@ needs = ["build/kpsd/6_final.gds"]
 build = "python3 checks/faults/add_tm2.py build/kpsd/6_final.gds $FLOW_HOME/platforms/ihp-sg13g2/sg13g2.map"
 command = "make -o build/kpsd/6_final.gds check-tm2"
 says = "FAIL check-tm2"
-
-[[fault]]
-name = "macro_clock_on_leaf"
-needs = ["build/kpsd/5_cts.odb"]
-build = "openroad -no_init -exit checks/faults/lead_fault.tcl"
-command = "make -o build/kpsd/5_cts.odb check-lead LEAD_DB=build/kpsd/5_cts.odb"
-says = "FAIL check-lead"
