@@ -45,3 +45,22 @@ decided something are beside this table.
      - 0
      - 0 router violations
      - 875,230
+   * - `r04 <r04_eco_on_routed.rst>`_
+     - 7340383
+     - final database, GDS and views; sign-off in full but DRC, which ran alone
+     - -1.060
+     - -3.25
+     - met (+0.036 fast in the flow's report)
+     - 0
+     - clean (sign-off DRC)
+     - 897,085
+   * - `r05 <r05_first_full_signoff.rst>`_
+     - d8a2a8e (flow), 90ef3f1 (sign-off configuration)
+     - make signoff from a clean checkout: flow, sign-off and own checks
+     - +0.054
+     - 0.00
+     - +0.135 (slow), +0.014 (fast)
+     - 0
+     - clean (sign-off DRC)
+     - 895,813
+
