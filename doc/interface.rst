@@ -182,8 +182,9 @@ short as 1,024 cycles and is 1,040 cycles or less in operation.
      - always accepted; lines before it belong to no segment
 
 A pixel is part of the image when its value is greater than ``BELT_LEVEL``.
-Blobs are 4-connected sets of image pixels. Column 0 and column 1,023 are
-the belt edges and are not adjacent.
+Blobs are 4-connected sets of image pixels, or 8-connected ones when
+``CONNECT8`` is set. Column 0 and column 1,023 are the belt edges and are
+not adjacent in either mode.
 
 Blob records
 ------------
@@ -287,8 +288,12 @@ ignore writes.
      - ``CONTROL``
      - RW
      - 0
-     - bit 0 reserved for the connectivity mode, reads 0 and ignores writes
-       in this revision; bits 31:1 read 0
+     - bit 0 ``CONNECT8``: 1 labels blobs 8-connected, 0 4-connected.
+       A write reaches the labeler at the end of the image row that it is
+       labelling, and applies from the next row, as the specification's
+       8-connectivity revision defines to the edge. A read returns the
+       written value at once. In the base revision bit 0 reads 0 and
+       ignores writes. Bits 31:1 read 0
    * - 0x03
      - ``STATUS``
      - W1C
