@@ -110,13 +110,16 @@ $(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/inputs/eco.sha256
 # final layout, netlist and parasitics
 # FINAL_SOURCE is the routed database, or the ECO round's once there is one.
 FINAL_SOURCE = 6_eco.odb
-$(eval $(call inputs,final,$(BUILD_DIR)/$(FINAL_SOURCE) flow/final.tcl flow/route_picture.tcl $(ROUTE_SCRIPTS) $(CONSTRAINTS)))
+$(eval $(call inputs,final,$(BUILD_DIR)/$(FINAL_SOURCE) flow/final.tcl flow/route_picture.tcl flow/worst_endpoints.tcl $(ROUTE_SCRIPTS) $(CONSTRAINTS)))
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/inputs/final.sha256
 	FINAL_SOURCE=$(FINAL_SOURCE) $(TIME) $(OPENROAD) -log $(BUILD_DIR)/logs/6_final.log flow/final.tcl
 	for mode in func shift; do \
 	    REPORT_DB=$@ REPORT_STAGE=route REPORT_MODE=$$mode REPORT_SPEF='$(BUILD_DIR)/views/kpsd_{corner}.spef' \
 	        $(OPENROAD) -log $(BUILD_DIR)/logs/6_final_$$mode.log flow/timing_report.tcl || exit 1; \
+	done
+	for corner in slow fast; do \
+	    REPORT_CORNER=$$corner $(OPENROAD) -log $(BUILD_DIR)/logs/6_final_worst_$$corner.log flow/worst_endpoints.tcl || exit 1; \
 	done
 $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v: $(BUILD_DIR)/6_final.odb ;
 
@@ -159,18 +162,22 @@ $(VIEW_DIR)/kpsd.lef: $(BUILD_DIR)/inputs/views.sha256
 # sign-off of the whole flow, from synthesis to the views
 # The project's own checks follow: the floorplan targets on the placed
 # database, four-state simulation, scan shift on the final netlist, no
-# TopMetal2 in the GDS, and the macro clock lead on the clock-tree
-# database with estimated wires and on the final one with extracted wires.
-# SIGNOFF_FLAGS may add --record.
+# TopMetal2 in the GDS, and the macro clock lead and the clock tree's
+# insertion delay and skew, each on the clock-tree database with estimated
+# wires and on the final one with extracted wires. The metal density of the
+# GDS is measured for the integration notes. SIGNOFF_FLAGS may add --record.
 SIGNOFF_FLAGS ?=
 signoff: $(BUILD_DIR)/6_final.gds views
 	signoff run signoff/kpsd.toml --out build/signoff_full $(SIGNOFF_FLAGS); verdict=$$?; \
-	$(MAKE) -k check-floorplan check-xprop check-scan check-tm2 SCAN_NETLIST=$(BUILD_DIR)/6_final.v; checks=$$?; \
+	$(MAKE) -k check-floorplan check-xprop check-scan check-tm2 metal-density SCAN_NETLIST=$(BUILD_DIR)/6_final.v; checks=$$?; \
 	$(MAKE) check-lead LEAD_DB=$(BUILD_DIR)/5_cts.odb; tree=$$?; \
 	$(MAKE) check-lead LEAD_DB=$(BUILD_DIR)/6_final.odb LEAD_SPEF='$(VIEW_DIR)/kpsd_{corner}.spef'; final=$$?; \
-	test $$verdict -eq 0 -a $$checks -eq 0 -a $$tree -eq 0 -a $$final -eq 0
+	$(MAKE) check-clock CLOCK_DB=$(BUILD_DIR)/5_cts.odb; tree_clock=$$?; \
+	$(MAKE) check-clock CLOCK_DB=$(BUILD_DIR)/6_final.odb CLOCK_SPEF='$(VIEW_DIR)/kpsd_{corner}.spef'; final_clock=$$?; \
+	test $$verdict -eq 0 -a $$checks -eq 0 -a $$tree -eq 0 -a $$final -eq 0 -a $$tree_clock -eq 0 -a $$final_clock -eq 0
 
 clean:
 	rm -rf $(BUILD_DIR)
 include ci.mk
 include checks/checks.mk
+include eco/eco.mk

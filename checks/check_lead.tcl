@@ -2,11 +2,16 @@ set corner $::env(LEAD_CORNER)
 set limits [dict create slow {1.0 1.4} fast {0.45 {}}]
 lassign [dict get $limits $corner] least most
 
+define_corners $corner
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty $lib
+    read_liberty -corner $corner $lib
 }
 read_db $::env(LEAD_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Estimated wires are the flow's: the platform's values with the
+# capacitance scaled by corner, as sign-off scales the extracted ones.
+set rc_corners [list $corner]
+source flow/rc.tcl
 set ::clock_tree_built 1
 read_sdc flow/constraints/kpsd_func.sdc
 

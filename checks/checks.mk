@@ -1,4 +1,4 @@
-.PHONY: checks check-xprop check-scan check-tm2 check-lead
+.PHONY: checks check-xprop check-scan check-tm2 check-lead check-clock metal-density
 
 CHECKS_DIR = $(BUILD_DIR)/checks
 PYTHON_EXE ?= python3
@@ -9,7 +9,7 @@ SRAM_MODEL_FILES = $(foreach macro,$(SRAM_MACROS),$(SRAM_MODELS)/$(macro).v) \
     $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
-checks: check-xprop check-scan check-tm2 check-lead
+checks: check-xprop check-scan check-tm2 check-lead check-clock
 
 # four-state RTL simulation after reset, with the kit's SRAM and clock gate models
 # The cell library's other specify blocks give Icarus "sorry" notes, which are
@@ -68,3 +68,27 @@ check-lead: $(LEAD_DB)
 	LEAD_CORNER=fast LEAD_DB=$(LEAD_DB) LEAD_SPEF='$(LEAD_SPEF)' $(OPENROAD) -log $(LEAD_LOG)_fast.log checks/check_lead.tcl; \
 	fast=$$?; \
 	test $$slow -eq 0 -a $$fast -eq 0
+
+# clock insertion delay and skew at every corner, both modes in each session
+# CLOCK_SPEF may name extracted parasitics, with {corner} for the corner's
+# name. The logs are named after the database.
+CLOCK_DB ?= $(BUILD_DIR)/5_cts.odb
+CLOCK_SPEF ?=
+CLOCK_LOG = $(CHECKS_DIR)/clock_$(basename $(notdir $(CLOCK_DB)))
+check-clock: $(CLOCK_DB)
+	@mkdir -p $(CHECKS_DIR)
+	failed=0; \
+	for corner in slow typ fast; do \
+	    CLOCK_CORNER=$$corner CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF='$(CLOCK_SPEF)' $(OPENROAD) -log $(CLOCK_LOG)_$$corner.log checks/check_clock.tcl || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# drawn metal density of the layout, macros included, for the integration notes
+DENSITY_GDS ?= $(BUILD_DIR)/6_final.gds
+DENSITY_REPORT = $(BUILD_DIR)/reports/metal_density.txt
+DENSITY_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+metal-density: $(DENSITY_GDS)
+	@mkdir -p $(BUILD_DIR)/reports
+	$(PYTHON_EXE) checks/metal_density.py $(DENSITY_GDS) $(PLATFORM_DIR)/sg13g2.map $(DENSITY_RULES) > $(DENSITY_REPORT) \
+	    || { rm -f $(DENSITY_REPORT); exit 1; }
+	cat $(DENSITY_REPORT)

@@ -13,28 +13,59 @@ The die is 1915.20 x 2766.96 um with the core inset by 5.28 um at the west
 and east edges and 7.56 um at the south and north edges. Pins are on Metal2
 (south and north edges) and Metal3 (west and east edges).
 
+The pin order is the block's own, written in ``flow/pin_order.txt`` and
+placed by the floorplan: each edge is one run of pins, centred on channel B
+(west and east) or on the spine (north and south), one pin on every fourth
+routing track (1.68 um on Metal3, 1.92 um on Metal2), with 16 tracks between
+interfaces. Buses run in bit order from the lower coordinate. The positions
+below are pin centres along the edge, from the pin view of run r06
+(``kpsd_pins.txt`` among the views).
+
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - pins
-     - position
-   * - west
-     - ``pix_data``, ``pix_valid``, ``pix_sol``, ``pix_sos``
-     - at channel B height, beside the threshold and E1
-   * - east
-     - ``rec_data``, ``rec_valid``, ``rec_ready``
-     - at channel B height, beside the record output
-   * - north
-     - ``reg_*``
-     - within the spine, above the register block
-   * - south
-     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
-       ``scan_out``
-     - within the spine
+     - pins, in order
+     - from (um)
+     - to (um)
+   * - west (y)
+     - ``pix_valid``, ``pix_sol``, ``pix_sos``, ``pix_data[0]`` to ``pix_data[7]``
+     - 1030.26
+     - 1047.06
+   * - east (y)
+     - ``rec_valid``, ``rec_ready``, ``rec_data[0]`` to ``rec_data[31]``
+     - 1010.94
+     - 1066.38
+   * - north (x)
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_ack``, ``reg_write``,
+       ``reg_addr[0]`` to ``reg_addr[7]``
+     - 884.16
+     - 907.20
+   * - north (x)
+     - ``reg_wdata[0]`` to ``reg_wdata[31]``
+     - 909.12
+     - 968.64
+   * - north (x)
+     - ``reg_rdata[0]`` to ``reg_rdata[31]``
+     - 970.56
+     - 1030.08
+   * - south (x)
+     - ``scan_in[0]`` to ``scan_in[7]``, ``scan_en``, ``test_mode``
+     - 931.20
+     - 948.48
+   * - south (x)
+     - ``rst_n``, ``clk``
+     - 958.08
+     - 960.00
+   * - south (x)
+     - ``scan_out[0]`` to ``scan_out[7]``
+     - 969.60
+     - 983.04
 
-The pin order along each edge is written by the flow's pin script and is
-part of the LEF abstract.
+The pixel and record pins face the threshold, E1 and the record output at
+channel B. The register port sits above the register block at the spine's
+north end, and ``clk`` enters at the spine's centre, where the trunk of the
+clock tree starts.
 
 Supply
 ------

@@ -441,6 +441,155 @@ until it is read. A stall that fills both slots of a label keeps the label
 out of use until its older record has been read. A long stall therefore ends
 in label exhaustion, which is counted in ``UNLABELLED``.
 
+8-connectivity revision
+-----------------------
+
+The 8-connectivity revision adds the diagonal neighbours NW and NE to the
+label decision and the merge test. Bit 0 of ``CONTROL`` (``CONNECT8``)
+selects the mode. Its reset value 0 keeps the base revision's 4-connected
+labelling, and with the bit at 0 the revision behaves exactly as the base
+revision, cycle for cycle, at every port. Everything in the Labeler section
+holds in both modes except what this section changes.
+
+Neighbours
+~~~~~~~~~~
+
+For the pixel at column *c* of row *r*, NW is the label stored for column
+*c* - 1 in the previous line and NE the label stored for column *c* + 1.
+NW does not exist in column 0 and NE does not exist in column 1,023, and
+neither exists in row 0, so no blob wraps from one belt edge to the other.
+*NW*\ :sub:`res` is the root of NW.
+
+NE of the pixel at column *c* is N of the pixel at column *c* + 1, so the
+NE test of a pixel is made one event later, as the W and N test of the next
+pixel. With ``CONNECT8`` set, that test is made at every pixel, background
+or foreground. NW of the pixel at column *c* is N of the pixel at column
+*c* - 1, so when W is labelled it is already one blob with NW, and NW is
+used only when W is not labelled. At most two roots therefore meet at an
+event, and one merge per event stays enough.
+
+8-connected decision
+~~~~~~~~~~~~~~~~~~~~
+
+With ``CONNECT8`` set, a foreground pixel is decided by the first case that
+applies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - W
+     - N
+     - NW
+     - label
+     - record action
+   * - continue
+     - labelled
+     - none, or *N*\ :sub:`res` = W
+     - any
+     - W
+     - add the pixel to W's record
+   * - merge
+     - labelled
+     - *N*\ :sub:`res` differs from W
+     - any
+     - W
+     - *N*\ :sub:`res` is merged into W; read *N*\ :sub:`res`'s record,
+       combine, add the pixel
+   * - join
+     - none
+     - exists
+     - any
+     - *N*\ :sub:`res`
+     - read *N*\ :sub:`res`'s record, add the pixel
+   * - join NW
+     - none
+     - none
+     - exists
+     - *NW*\ :sub:`res`
+     - read *NW*\ :sub:`res`'s record, add the pixel
+   * - new
+     - none
+     - none
+     - none
+     - a free label
+     - start a record with the pixel
+
+With ``CONNECT8`` set, a background pixel whose W is labelled and whose
+*N*\ :sub:`res` exists and differs from W makes a background merge:
+*N*\ :sub:`res` is merged into W
+exactly as in the merge case, and the two records are combined without a
+pixel. The background pixel gets no label and leaves W empty for the next
+pixel. Every other background pixel does nothing, as in the base revision.
+
+N and NW are neighbours in the previous line and so belong to one blob,
+which is why the join takes *N*\ :sub:`res` whenever N exists. A run start
+that touches NE alone takes a new label, and NE's root is merged into that
+label at the next event, so the new label survives. With no ready label,
+such a pixel is unlabelled and counted, and its NE is not joined.
+
+For example, with label *a* at column 4 and label *b* at column 6 of row
+*r* - 1 (two blobs) and row *r* foreground at column 5 only, column 5 joins
+*a* through NW, and the background pixel at column 6 merges *b* into *a*.
+With only *b* in row *r* - 1, column 5 takes a new label *x*, and column 6
+merges *b* into *x*. In 4-connected mode each of these gives separate blobs.
+
+Records and label life
+~~~~~~~~~~~~~~~~~~~~~~
+
+The join NW case updates the record as the join does: the height is
+incremented, saturating, when *NW*\ :sub:`res` has not been seen in the
+current line, and *NW*\ :sub:`res` is marked seen. A background merge
+combines as a merge does, with the merged root's height counting the
+current line when that root has not been seen in it, the larger height and
+class kept and the areas added. It adds no pixel to the area, and its
+pixel's class is 0.
+
+Line-end closing and the free labels follow the base rules in both modes. A
+root merged away by a background merge leaves the root vector and is freed
+at the end of the following line, like any merged label. A blob that
+reaches the next line only at a corner stays open with ``CONNECT8`` set and
+closes at that line's end with it clear. A new label is taken only in the
+new case.
+
+Record reads
+~~~~~~~~~~~~
+
+A pixel decided at event edge *e* in the join NW case, and a background
+merge at event edge *e*, read their record at clock edge *e* + 1 like the
+join and merge cases, and the closure engine counts these as labeler reads.
+Each event needs at most one read: a run start that touches both NW and NE
+reads *NW*\ :sub:`res`'s record at its own event, and NE's record is read
+at the next event, where it is merged. The record store therefore keeps one
+labeler read per event, and every update is still written into M15 within
+4 cycles of its decision.
+
+Mode changes
+~~~~~~~~~~~~
+
+The labeler keeps its own copy of ``CONNECT8``, which it loads at the event
+edge of the event that decides column 1,023. Row *R* is therefore decided
+in the mode that ``CONNECT8`` holds just before the event edge of event
+1024 *R* + 6155, the event of position 1024 *R* - 1 (for row 0 an event
+without a pixel). A write at that same edge applies one row later. The mode
+never changes inside a row, so the background merge that makes a pixel's
+NE test is always made in that pixel's own mode. A core reset clears the
+copy. A read of ``CONTROL`` returns the register, not the labeler's copy.
+
+8-connected loop
+~~~~~~~~~~~~~~~~
+
+The W register is loaded at every event, and for a pixel without a label
+its select still takes W or *N*\ :sub:`res`. When W is not labelled, that
+register therefore holds the resolved N of the event before, which is
+*NW*\ :sub:`res`, together with its generation bit, and after a background
+merge it holds the surviving root. The join NW case takes this register, so
+NW needs no table lookup and no compare in the decision cycle. The NE test
+is the existing compare of W with the resolved N. The loop keeps its form:
+the W register, the equality compare with the resolved N, and the three-way
+select of W, *N*\ :sub:`res` or the ready label, whose controls do not wait
+on W.
+
 Register port
 -------------
 
@@ -591,6 +740,65 @@ Leaf clusters hold at most 8 sinks, the kit's fanout limit, and at most 6 in
 the labeler region, to leave room for the 8-connectivity revision's
 flip-flops. ``reg_clk`` enters on the north edge with its own small tree.
 
+Each macro clock pin has a leg of its own from the trunk, with delay cells
+that put the leads of its registers in the middle of the slow window. The
+register tree is balanced in two steps. A clock gate's registers are first
+moved together by buffers at the gate's clock input, and then every leaf,
+behind the gates too, gets buffers at its own input. Both steps pad towards
+the latest register and never past it.
+
+Clock tree budget
+~~~~~~~~~~~~~~~~~
+
+The budgets hold at the corners where hold is signed off. Insertion delay is
+the clock arrival at a register's clock pin from the clock port, and skew is
+the spread of those arrivals over the registers of one clock. The SRAM
+clock pins are a group of their own, held to the lead window and not to the
+register skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - register skew
+     - register insertion delay
+   * - ``clk``
+     - slow
+     - at most 0.30 ns
+     - at most 4.3 ns
+   * - ``clk``
+     - fast
+     - at most 0.30 ns
+     - at most 2.3 ns
+   * - ``reg_clk``
+     - slow and fast
+     - at most 0.30 ns
+     - not budgeted
+
+The registers that one macro port talks to must all sit inside its 0.4 ns
+lead window. Their spread is held to 0.30 ns, so that 0.1 ns of the window is
+left for the step of the leg's delay cells and for the change between
+estimated and extracted wires. The fast corner is held to the same spread,
+because its cells are faster but its wires are not, so skew does not shrink
+with the insertion delay.
+
+The insertion delay comes from the DIN hold of the macros. The macro branch
+leaves the register tree at the root, so the 5% derate acts on nearly the
+whole of both paths. With a register insertion delay *L* and a lead *d*, the
+derate costs 0.05 x (2 *L* - *d*), and DIN holds without buffers when *d*
+- (1.05 - 0.38) - 0.05 x (2 *L* - *d*) is at least 0. With the legs set at
+the middle of the window and the registers within 0.30 ns, the shortest lead
+is 1.05 ns, which gives *L* at most 4.3 ns at the slow corner. At the fast
+corner, DIN hold is 0.41 ns and clock-to-Q 0.17 ns, and the lead floor of
+0.45 ns gives *L* at most 2.3 ns. ``reg_clk`` drives 55 registers near its
+pin and talks to the core only through the crossings, so its insertion delay
+has no budget of its own.
+
+``check-clock`` measures both figures at every corner and in both modes, on
+the clock-tree database with estimated wires and on the final database with
+extracted ones. The typical corner is reported without a budget.
+
 Scan and clock gating
 ---------------------
 
@@ -704,3 +912,9 @@ All budgets are at the slow corner (1.08 V, 125 C) with 5% OCV.
    * - clock-domain crossings
      - ``set_max_delay`` 8.0 ns, hold removed
      - the lesser clock period less margin
+
+The flow's timing repair aims at 0.05 ns of setup slack and 0.05 ns of hold
+slack at both corners, after the clock tree, after global routing and in
+the round on the routed database, where it reads the extracted wires. The
+margin covers the change from the round's extraction to the final one and
+the reroute of the nets that the round touches.

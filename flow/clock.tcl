@@ -191,20 +191,6 @@ proc clock_sinks {net} {
     return $sinks
 }
 
-# Leaf nets below a net that drive registers directly, not through a gate.
-proc free_leaves {net} {
-    set leaves {}
-    foreach term [net_loads $net] {
-        set inst [$term getInst]
-        if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
-            lappend leaves {*}[free_leaves [[$inst findITerm X] getNet]]
-        } elseif {[[$inst getMaster] findMTerm GCLK] eq "NULL" && $net ni $leaves} {
-            lappend leaves $net
-        }
-    }
-    return $leaves
-}
-
 proc mean_arrival {terms} {
     set sum 0.0
     foreach term $terms {
@@ -278,21 +264,50 @@ proc fresh_name {prefix} {
     return ${prefix}_$name_counts($prefix)
 }
 
-# Groups of registers that one delay moves together: a clock gate's
-# registers, delayed at the gate's clock input, and a leaf of ungated
-# registers, delayed at its buffer's input. A leaf that also drives gates,
-# buffers or macros first gets copies of its buffer for the registers alone,
-# one beside each cluster of them.
-proc register_groups {port} {
+# Leaf nets that drive registers, below a net, through buffers and delay
+# cells, and through clock gates when asked.
+proc register_leaves {net through_gates} {
+    set leaves {}
+    foreach term [net_loads $net] {
+        set inst [$term getInst]
+        set master [$inst getMaster]
+        if {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+            lappend leaves {*}[register_leaves [[$inst findITerm X] getNet] $through_gates]
+        } elseif {[$master findMTerm GCLK] ne "NULL"} {
+            if {$through_gates} {
+                lappend leaves {*}[register_leaves [[$inst findITerm GCLK] getNet] $through_gates]
+            }
+        } elseif {[$master isSequential] && ![$master isBlock] && $net ni $leaves} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+# Groups of registers that one delay moves together. At the gates level a
+# clock gate's registers are one group, delayed at the gate's clock input,
+# and so is each leaf of ungated registers, delayed at its buffer's input.
+# At the leaves level every leaf is a group, behind the gates too, since a
+# gate's own tree spreads its registers by up to 0.3 ns where some hang on
+# its inner buffers. A leaf that also drives gates, buffers or macros first
+# gets copies of its buffer for the registers alone, one beside each
+# cluster of them.
+proc register_groups {port level} {
     global leaf_sinks leaf_span
     set block [ord::get_db_block]
     set groups {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] findMTerm GCLK] ne "NULL" && [clock_port [$inst findITerm CLK]] eq $port} {
-            lappend groups [$inst findITerm CLK] [clock_sinks [[$inst findITerm GCLK] getNet]]
+    set root [$block findNet clknet_root_$port]
+    if {$level eq "gates"} {
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] findMTerm GCLK] ne "NULL" && [clock_port [$inst findITerm CLK]] eq $port} {
+                lappend groups [$inst findITerm CLK] [clock_sinks [[$inst findITerm GCLK] getNet]]
+            }
         }
+        set leaves [register_leaves $root 0]
+    } else {
+        set leaves [register_leaves $root 1]
     }
-    foreach leaf [free_leaves [$block findNet clknet_root_$port]] {
+    foreach leaf $leaves {
         set registers {}
         set others {}
         foreach term [net_loads $leaf] {
@@ -302,9 +317,6 @@ proc register_groups {port} {
             } else {
                 lappend others $term
             }
-        }
-        if {![llength $registers]} {
-            continue
         }
         if {[llength $others]} {
             set clusters [register_clusters $registers $leaf_sinks $leaf_span]
@@ -318,53 +330,86 @@ proc register_groups {port} {
     return $groups
 }
 
-# Pad buffers ahead of each group, towards the latest mean arrival. Each
-# pass adds only whole pads that stay below the target, so that no group
-# overtakes it. A pad's delay depends on what it drives, so a group takes it
-# from its own last pass; one that has no pads yet takes the median of the
-# others, and the first pass assumes a long one. The scripts before and
+# The macro legs, one buffer for each macro clock pin.
+proc macro_legs {} {
+    set legs {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^clkbuf_macro_[A-Z]+_(west|east)_[0-9]+$} [$inst getName]]} {
+            lappend legs $inst
+        }
+    }
+    return $legs
+}
+
+proc latest_arrival {terms} {
+    set latest 0.0
+    foreach term $terms {
+        set latest [expr {max($latest, [get_property [term_pin $term] arrival_max_rise])}]
+    }
+    return $latest
+}
+
+# Pad buffers ahead of each group, towards a target: the latest arrival of
+# all groups unless one is given. Each pass adds only whole pads that keep
+# a group's latest register below the target, so that no register
+# overtakes it. A pad's delay depends on what it drives, so a group takes
+# it from its own last pass; one that has no pads yet takes the median of
+# the others, and the first pass assumes a long one. A group whose latest
+# register hardly moved would read a tiny step and take dozens of pads at
+# once, so a step is taken as at least a quarter of the nominal pad and a
+# pass adds at most three pads to a group. The scripts before and
 # after bring placement and parasitics up to date around each pass's edits,
-# and after runs once first for the edits that formed the groups.
-proc balance_groups {name groups master pad_delay before after} {
+# and after runs once first for the edits that formed the groups. The
+# target is returned.
+proc balance_groups {name groups master pad_delay before after {target {}}} {
+    set least_step [expr {$pad_delay / 4}]
+    set most_pads 3
     set steps [lmap {term sinks} $groups {set pad_delay}]
     set previous {}
     uplevel #0 $after
     for {set pass 0} {$pass < 8} {incr pass} {
-        set means {}
+        set latests {}
         foreach {term sinks} $groups {
-            lappend means [mean_arrival $sinks]
+            lappend latests [latest_arrival $sinks]
         }
         if {$pass == 0} {
-            set latest [tcl::mathfunc::max {*}$means]
+            if {$target eq ""} {
+                set target [tcl::mathfunc::max {*}$latests]
+            }
         } else {
             set measured {}
-            foreach mean $means {old count} $previous {
+            foreach latest $latests {old count} $previous {
                 if {$count > 0} {
-                    lappend measured [expr {max(0.02, ($mean - $old) / $count)}]
+                    lappend measured [expr {max($least_step, ($latest - $old) / $count)}]
                 }
             }
-            set median [lindex [lsort -real $measured] [expr {[llength $measured] / 2}]]
-            set steps [lmap mean $means {old count} $previous step $steps {
-                expr {$count > 0 ? max(0.02, ($mean - $old) / $count) : min($step, $median)}
+            if {[llength $measured]} {
+                set median [lindex [lsort -real $measured] [expr {[llength $measured] / 2}]]
+            } else {
+                set median $pad_delay
+            }
+            set steps [lmap latest $latests {old count} $previous step $steps {
+                expr {$count > 0 ? max($least_step, ($latest - $old) / $count) : min($step, $median)}
             }]
         }
-        set counts [lmap mean $means step $steps {expr {max(0, int(($latest - $mean) / $step))}}]
+        set counts [lmap latest $latests step $steps {expr {min($most_pads, max(0, int(($target - $latest) / $step)))}}]
         set pads [tcl::mathop::+ 0 {*}$counts]
-        puts [format "%s skew pass %d: mean arrivals %.3f to %.3f ns, %d pad buffers" $name $pass \
-            [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $pads]
+        puts [format "%s skew pass %d: %d groups, latest arrivals %.3f to %.3f ns, target %.3f ns, %d pad buffers" $name $pass \
+            [expr {[llength $groups] / 2}] [tcl::mathfunc::min {*}$latests] [tcl::mathfunc::max {*}$latests] $target $pads]
         if {$pads == 0} {
             break
         }
         uplevel #0 $before
         set previous {}
-        foreach {term sinks} $groups mean $means count $counts {
+        foreach {term sinks} $groups latest $latests count $counts {
             for {set index 0} {$index < $count} {incr index} {
                 insert_delay $term $master [fresh_name clkpad]
             }
-            lappend previous $mean $count
+            lappend previous $latest $count
         }
         uplevel #0 $after
     }
+    return $target
 }
 
 # The flip-flop clock pins on each macro clock pin's port (A or B): those

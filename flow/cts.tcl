@@ -142,15 +142,19 @@ detailed_placement
 # Buffers track the tree's own buffers across corners better than delay
 # cells do, so they pad the early groups.
 unset_timing_derate
+set pad [[ord::get_db] findMaster $clock_pad_buffer]
+set after {detailed_placement; estimate_parasitics -placement}
 foreach port {clk reg_clk} {
-    balance_groups $port [register_groups $port] [[ord::get_db] findMaster $clock_pad_buffer] $clock_pad_delay \
-        {} {detailed_placement; estimate_parasitics -placement}
+    set target [balance_groups $port [register_groups $port gates] $pad $clock_pad_delay {} $after]
+    balance_groups $port [register_groups $port leaves] $pad $clock_pad_delay {} $after $target
 }
 detailed_placement
 
 # macro branch
 # A trunk up the spine has a tap at each channel, and each tap drives one
-# leg to the macros west of the spine and one to those east of it. The
+# leg for each macro clock pin of the channel. A leg of its own lets each
+# port take the delay that puts its lead in the middle of the window, since
+# the registers that one port talks to differ from those of the next. The
 # trunk starts at the clk root buffer, ahead of the register tree. Trunk and
 # legs are repeated at short steps: their delay is then mostly in cells,
 # which scale between corners as the register tree does, and little in
@@ -186,17 +190,19 @@ foreach {channel units} $channel_macros {
     set feed_point $tap_point
 
     dict for {side terms} $sides {
-        set leg_point [list [lindex [centre $terms] 0] [lindex $tap_point 1]]
-        set leg [odb::dbInst_create $block $leg_master clkbuf_macro_${channel}_$side]
-        set leg_net [odb::dbNet_create $block clknet_macro_${channel}_$side]
-        $leg_net setSigType CLOCK
-        [$leg findITerm A] connect [repeat_line $tap_net $tap_point $leg_point $leg_master clkbuf_macro_${channel}_${side}_line $macro_repeat_step]
-        [$leg findITerm X] connect $leg_net
+        set index 0
         foreach term $terms {
+            set name clkbuf_macro_${channel}_${side}_[incr index]
+            set leg_point [list [lindex [centre [list $term]] 0] [lindex $tap_point 1]]
+            set leg [odb::dbInst_create $block $leg_master $name]
+            set leg_net [odb::dbNet_create $block clknet_macro_${channel}_${side}_$index]
+            $leg_net setSigType CLOCK
+            [$leg findITerm A] connect [repeat_line $tap_net $tap_point $leg_point $leg_master ${name}_line $macro_repeat_step]
+            [$leg findITerm X] connect $leg_net
             $term connect $leg_net
+            place_at $leg $leg_point
+            lappend legs $leg
         }
-        place_at $leg $leg_point
-        lappend legs $leg
     }
 }
 detailed_placement

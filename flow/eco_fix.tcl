@@ -42,16 +42,15 @@ global_route -start_incremental
 # that a pad or delay cell splits, and a new cell stands beside the cell
 # that it feeds until the legalization below.
 unset_timing_derate
+set pad [[ord::get_db] findMaster $clock_pad_buffer]
 foreach port {clk reg_clk} {
-    balance_groups $port [register_groups $port] [[ord::get_db] findMaster $clock_pad_buffer] $clock_pad_delay {} {}
+    set target [balance_groups $port [register_groups $port gates] $pad $clock_pad_delay {} {}]
+    balance_groups $port [register_groups $port leaves] $pad $clock_pad_delay {} {} $target
 }
-set legs {}
+set legs [macro_legs]
 set macro_clock_pins {}
-foreach inst [$block getInsts] {
-    if {[regexp {^clkbuf_macro_[A-Z]+_(west|east)$} [$inst getName]]} {
-        lappend legs $inst
-        lappend macro_clock_pins {*}[net_loads [[$inst findITerm X] getNet]]
-    }
+foreach leg $legs {
+    lappend macro_clock_pins {*}[net_loads [[$leg findITerm X] getNet]]
 }
 foreach term [net_loads [$block findNet clknet_root_clk]] {
     if {![string match clkbuf_macro_* [[$term getInst] getName]]} {

@@ -56,17 +56,17 @@ estimate_parasitics -global_routing
 set before {global_route -start_incremental}
 set after {detailed_placement; global_route -end_incremental; estimate_parasitics -global_routing}
 unset_timing_derate
+set pad [[ord::get_db] findMaster $clock_pad_buffer]
 foreach port {clk reg_clk} {
     eval $before
-    balance_groups $port [register_groups $port] [[ord::get_db] findMaster $clock_pad_buffer] $clock_pad_delay $before $after
+    set target [balance_groups $port [register_groups $port gates] $pad $clock_pad_delay $before $after]
+    eval $before
+    balance_groups $port [register_groups $port leaves] $pad $clock_pad_delay $before $after $target
 }
-set legs {}
+set legs [macro_legs]
 set macro_clock_pins {}
-foreach inst [$block getInsts] {
-    if {[regexp {^clkbuf_macro_[A-Z]+_(west|east)$} [$inst getName]]} {
-        lappend legs $inst
-        lappend macro_clock_pins {*}[net_loads [[$inst findITerm X] getNet]]
-    }
+foreach leg $legs {
+    lappend macro_clock_pins {*}[net_loads [[$leg findITerm X] getNet]]
 }
 foreach term [net_loads [$block findNet clknet_root_clk]] {
     if {![string match clkbuf_macro_* [[$term getInst] getName]]} {

@@ -26,11 +26,8 @@ foreach {cell pin} [concat $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_POR
     repair_tie_fanout -separation 2.0 [lindex [get_lib_pins */$cell/$pin] 0]
 }
 
-# first placement, without the pins
-global_placement -skip_io -density $place_density
-
-# pins against the placed cells
-source flow/pins.tcl
+# first placement, against the fixed pins
+global_placement -density $place_density
 
 # scan chains by location
 source flow/chains.tcl

@@ -32,6 +32,9 @@ set pin_edges {
 }
 set horizontal_pin_layer Metal3
 set vertical_pin_layer Metal2
+set pin_order_file flow/pin_order.txt
+set pin_pitch_tracks 4
+set pin_gap_tracks 16
 
 # routing
 set signal_layers {Metal2 Metal5}

@@ -80,3 +80,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_line_cycles"
 max = 1040
+
+# outline at 56% starting utilization of the frozen netlist, core to die ring included
+[[goal]]
+figure = "die_area_um2"
+max = 5300000

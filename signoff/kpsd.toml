@@ -1,14 +1,10 @@
-include = ["signoff/kpsd.limits.toml", "signoff/kpsd.power.toml"]
-design = "design.json"
+include = ["signoff/kpsd.limits.toml", "signoff/kpsd.power.toml", "signoff/kpsd.$variant.toml"]
 patience = 4
 
+# what differs between the base and the 8-connectivity revision stands in
+# the variant's own file
 [vars]
 variant = "base"
-
-[files]
-synth = "build/kpsd/1_synth.v"
-odb = "build/kpsd/6_final.odb"
-gds = "build/kpsd/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -82,22 +78,3 @@ says = "FAIL check-xprop"
 [[goal]]
 figure = "ir_drop_pct"
 max = 2.0
-
-# The project's own layout checks, each on a damaged built file. make -o
-# keeps make from building that file, or the database that it comes from,
-# again from its stage. check-lead has no entry while it fails on the
-# undamaged databases (signoff/pending): a fault needs a check that passes
-# without it. checks/faults/lead_fault.tcl holds its damage for then.
-[[fault]]
-name = "scan_enable_tied_off"
-needs = ["build/kpsd/6_final.v", "build/kpsd/6_final.odb"]
-build = '''sed -i "0,/\.SCE([^)]*)/s//.SCE(1'b0)/" build/kpsd/6_final.v'''
-command = "make -o build/kpsd/6_final.odb check-scan SCAN_NETLIST=build/kpsd/6_final.v"
-says = "FAIL check-scan"
-
-[[fault]]
-name = "topmetal2_shape"
-needs = ["build/kpsd/6_final.gds"]
-build = "python3 checks/faults/add_tm2.py build/kpsd/6_final.gds $FLOW_HOME/platforms/ihp-sg13g2/sg13g2.map"
-command = "make -o build/kpsd/6_final.gds check-tm2"
-says = "FAIL check-tm2"
