@@ -135,3 +135,109 @@ model. No requirement was eased.
      - After a core reset nothing is summed until the first marker, which
        is always accepted; no result is published for the lines before it.
      - bench run ``segments`` (core reset in mid-segment)
+
+8-connectivity revision
+-----------------------
+
+The 8-connectivity revision was reviewed in the same way, from the
+requirements, the Labeler section and the revision's section of the
+specification and the ``CONTROL`` register. The cases were worked by hand and
+with a label-level model of the text, which was compared with a
+connected-component labelling on 3,000 random images in 4-connected,
+8-connected and mixed modes. Each finding was then checked against the RTL.
+None needed a change of the revision's RTL. E5 also concerns the base
+revision, whose record store forwards the read correctly but whose
+description left the case out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - With ``CONNECT8`` cleared during row 1, foreground at (0, 2), (1, 3),
+       (2, 3), (3, 3) and (0, 5) closes one record of area 4 and height 4
+       after row 4, because (1, 3) joined (0, 2) through NW in the
+       8-connected row 1. The base revision closes (0, 2) alone after row 1
+       and a record of area 3 and height 3 after row 4, against the claim
+       that the revision with the bit at 0 is the base revision cycle for
+       cycle.
+     - medium
+     - The claim holds from a core reset up to the first 8-connected row.
+       Blobs and label state carry over a change back to 0, and only a core
+       reset brings back the base behaviour. A run is compared with the base
+       revision only while no row has been 8-connected.
+     - 8-connected run ``eco_mode_change`` (this image, ``CONNECT8``
+       cleared in row 1); the base runs repeated with the bit at 0
+   * - E2
+     - The row at which a ``CONTROL`` write applies was given only against
+       the load edge of the labeler's copy, with no edge for the write that
+       a testbench could count from the ports. A write whose request crosses
+       within a cycle of that edge could decide the next row either way.
+     - medium
+     - ``CONTROL`` is a core register, so the copy is loaded without a
+       crossing. The write takes effect at the core's access edge, which the
+       interface specification now counts from the ports (third ``clk``
+       edge after the ``reg_clk`` edge that takes the request). A write at
+       the load edge applies one row later.
+     - run ``eco_mode_change`` (access edge one ``clk`` edge before, at and
+       after the load edge of a row)
+   * - E3
+     - "With ``CONNECT8`` set" named the register, while the mode is the
+       labeler's copy. A write taking effect at column 100 of row *R* made
+       columns 101 to 1,023 of row *R* 8-connected by one reading and left
+       the whole row 4-connected by the other.
+     - minor
+     - The specification defines 8-connected and 4-connected rows by the
+       copy once and uses those terms throughout. The interface
+       specification defines diagonal contact per row.
+     - run ``eco_mode_change`` (write in mid-row with diagonal contacts
+       before and after its column)
+   * - E4
+     - With ``CONNECT8`` at 1, the mode after a core reset alone was open,
+       because the text did not say which reset clears ``CONTROL``.
+     - minor
+     - A core reset clears ``CONTROL`` and the copy, so rows are 4-connected
+       until the bit is written again. A register-port reset alone keeps
+       both.
+     - run ``eco_resets`` (each reset alone in mid-traffic with the bit at
+       1, ``CONTROL`` read in the first access after each)
+   * - E5
+     - A merge reads the record of *N*\ :sub:`res`, another label than W,
+       while the forwarding rule named only a later pixel of the same label.
+       With *b* at columns 3 and 6 of row *r* - 1 and row *r* at columns 3,
+       5 and 6, the join on *b* at column 3 is written at the edge at which
+       the merge of *b* at column 6 reads it, in both modes.
+     - minor
+     - None in the RTL. The base record store compares the slot read, not
+       the label, with the writes at the read edge and the two edges after
+       it, and the image gives the right records on both revisions with the
+       merge served from the write pipeline. The Records section now states
+       the write edge and the compare. The base runs do not reach the case.
+     - run ``eco_forwarding`` in both modes (this image at both belt edges
+       and mid-belt, events back to back)
+
+These cases were worked through the revision without a fault:
+
+- column 0, column 1,023 and row 0, where NW or NE does not exist and no blob
+  wraps across the belt
+- NW and NE naming two roots over a background N, which take a join NW and
+  then a merge at the next event with one read each
+- a run start that touches NE alone, whose new label survives the merge at
+  the next event
+- a merge through NE in the event after a merge through W, which cannot
+  occur
+- back-to-back labeler reads in 8-connected rows, which delay the closure
+  engine and break no rule
+- the W register as the root of NW at every join NW
+- heights, classes, areas and the row in which each record closes, in
+  4-connected, 8-connected and mixed rows
+- free labels and label exhaustion, including a run start on NE alone with
+  no ready label
+- a mode change inside a row or a segment
+- the loop's form, whose select stays three-way with controls that do not
+  wait on W

@@ -182,9 +182,11 @@ short as 1,024 cycles and is 1,040 cycles or less in operation.
      - always accepted; lines before it belong to no segment
 
 A pixel is part of the image when its value is greater than ``BELT_LEVEL``.
-Blobs are 4-connected sets of image pixels, or 8-connected ones when
-``CONNECT8`` is set. Column 0 and column 1,023 are the belt edges and are
-not adjacent in either mode.
+Blobs are 4-connected sets of image pixels. In the 8-connectivity revision,
+an image pixel at column *c* of a row that is labelled with ``CONNECT8`` at 1
+is also connected to the image pixels at columns *c* - 1 and *c* + 1 of the
+row before. Which rows take the bit is given under ``CONTROL``. Column 0 and
+column 1,023 are the belt edges and are not adjacent in either mode.
 
 Blob records
 ------------
@@ -289,11 +291,13 @@ ignore writes.
      - RW
      - 0
      - bit 0 ``CONNECT8``: 1 labels blobs 8-connected, 0 4-connected.
-       A write reaches the labeler at the end of the image row that it is
-       labelling, and applies from the next row, as the specification's
+       The labeler takes the bit once per image row, when it labels the
+       last pixel of the row before, so a write applies from the first row
+       that takes it after the write's access edge, as the specification's
        8-connectivity revision defines to the edge. A read returns the
-       written value at once. In the base revision bit 0 reads 0 and
-       ignores writes. Bits 31:1 read 0
+       register at once. A core reset clears the bit and a register-port
+       reset leaves it. In the base revision bit 0 reads 0 and ignores
+       writes. Bits 31:1 read 0
    * - 0x03
      - ``STATUS``
      - W1C
@@ -387,8 +391,18 @@ Register timing
 ~~~~~~~~~~~~~~~
 
 The core makes an access at one ``clk`` edge. A read returns the register as
-it stood before that edge, and a write takes effect at it. Events count into
-the registers one ``clk`` edge after the unit that saw them:
+it stood before that edge, and a write takes effect at it. With the core out
+of reset, the access edge is the third ``clk`` edge after the ``reg_clk`` edge
+at which the front end takes the request, which is the first ``reg_clk`` edge
+that samples ``reg_req`` high once the previous handshake has returned.
+``reg_ack`` rises at the third ``reg_clk`` edge after the access edge. These
+counts are exact in simulation, except that an edge of one clock at the same
+instant as an edge of the other may count on either side of it. In the
+hardware each synchronizer can take one edge more when the two clock edges are
+close, so a host cannot place a write at a chosen core edge.
+
+Events count into the registers one ``clk`` edge after the unit that saw
+them:
 
 .. list-table::
    :header-rows: 1
@@ -432,6 +446,10 @@ Requests that meet
      - the counter is cleared and the increment is lost
    * - flag cleared at the edge it is set
      - the flag stays set
+   * - ``CONTROL`` write at the edge at which the labeler takes the bit for
+       the next row
+     - that row keeps the old mode, and the write applies from the row
+       after it
    * - several blobs close at one line end
      - records leave in ascending label order
    * - host stalls ``rec_ready``

@@ -368,9 +368,18 @@ merged root's height plus 1 when that root was not seen in the line. Both
 sums saturate. The merged-away label keeps its generation bit, and its slot
 does not become waiting.
 
-Each foreground pixel's record update is written into M15 within 4 cycles of
-its decision. A later pixel of the same label takes the record from the write
-pipeline when it is still there.
+The record update of a pixel decided at event edge *e* is written into M15
+at clock edge *e* + 4. A continue or merge takes W's record, which is always
+the latest update, from the write pipeline. A labeler read at clock edge *a*
+does not see a write issued at that edge or later, so the record store
+compares the slot that it reads with the slots written at edges *a*,
+*a* + 1 and *a* + 2 and takes the latest record that matches, or the M15 data
+when none does. The compare is by slot and not by label, so it serves the
+merge's read of *N*\ :sub:`res` as well as a join's. For example, take *b*
+at columns 3 and 6 of row *r* - 1 and row *r* foreground at columns 3, 5 and
+6, with the events back to back. The join on *b* at column 3 is written at
+the edge at which the merge of *b* at column 6 reads it, and the merge takes
+that update from the write pipeline.
 
 Label life
 ~~~~~~~~~~
@@ -446,10 +455,22 @@ in label exhaustion, which is counted in ``UNLABELLED``.
 
 The 8-connectivity revision adds the diagonal neighbours NW and NE to the
 label decision and the merge test. Bit 0 of ``CONTROL`` (``CONNECT8``)
-selects the mode. Its reset value 0 keeps the base revision's 4-connected
-labelling, and with the bit at 0 the revision behaves exactly as the base
-revision, cycle for cycle, at every port. Everything in the Labeler section
-holds in both modes except what this section changes.
+selects the mode, and its reset value 0 keeps the base revision's
+4-connected labelling. The labeler decides each row in one mode, taken from
+its own copy of the bit as Mode changes defines. A row decided with the copy
+at 1 is an 8-connected row, and one decided with the copy at 0 is a
+4-connected row. A 4-connected row is decided exactly as the Labeler section
+describes, and everything there holds for 8-connected rows too, except what
+this section changes.
+
+From a core reset up to the first 8-connected row, the revision behaves
+exactly as the base revision, cycle for cycle, at every port, except that a
+read of ``CONTROL`` returns bit 0 as written. After an 8-connected row this
+no longer holds, even when every later row is 4-connected. Blobs joined at
+a corner stay one blob, and the labeler's state (open blobs, labels in use,
+generation bits, waiting slots and free labels) carries over, so later
+records can differ from the base revision's in content, label, generation,
+order and timing. Only a core reset brings back the base behaviour.
 
 Neighbours
 ~~~~~~~~~~
@@ -462,7 +483,7 @@ neither exists in row 0, so no blob wraps from one belt edge to the other.
 
 NE of the pixel at column *c* is N of the pixel at column *c* + 1, so the
 NE test of a pixel is made one event later, as the W and N test of the next
-pixel. With ``CONNECT8`` set, that test is made at every pixel, background
+pixel. In an 8-connected row, that test is made at every pixel, background
 or foreground. NW of the pixel at column *c* is N of the pixel at column
 *c* - 1, so when W is labelled it is already one blob with NW, and NW is
 used only when W is not labelled. At most two roots therefore meet at an
@@ -471,7 +492,7 @@ event, and one merge per event stays enough.
 8-connected decision
 ~~~~~~~~~~~~~~~~~~~~
 
-With ``CONNECT8`` set, a foreground pixel is decided by the first case that
+In an 8-connected row, a foreground pixel is decided by the first case that
 applies:
 
 .. list-table::
@@ -515,7 +536,7 @@ applies:
      - a free label
      - start a record with the pixel
 
-With ``CONNECT8`` set, a background pixel whose W is labelled and whose
+In an 8-connected row, a background pixel whose W is labelled and whose
 *N*\ :sub:`res` exists and differs from W makes a background merge:
 *N*\ :sub:`res` is merged into W
 exactly as in the merge case, and the two records are combined without a
@@ -532,7 +553,8 @@ For example, with label *a* at column 4 and label *b* at column 6 of row
 *r* - 1 (two blobs) and row *r* foreground at column 5 only, column 5 joins
 *a* through NW, and the background pixel at column 6 merges *b* into *a*.
 With only *b* in row *r* - 1, column 5 takes a new label *x*, and column 6
-merges *b* into *x*. In 4-connected mode each of these gives separate blobs.
+merges *b* into *x*. In a 4-connected row each of these gives separate
+blobs.
 
 Records and label life
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -548,9 +570,9 @@ pixel's class is 0.
 Line-end closing and the free labels follow the base rules in both modes. A
 root merged away by a background merge leaves the root vector and is freed
 at the end of the following line, like any merged label. A blob that
-reaches the next line only at a corner stays open with ``CONNECT8`` set and
-closes at that line's end with it clear. A new label is taken only in the
-new case.
+reaches the next line only at a corner stays open when that line is an
+8-connected row and closes at its end when it is a 4-connected row. A new
+label is taken only in the new case.
 
 Record reads
 ~~~~~~~~~~~~
@@ -561,20 +583,39 @@ join and merge cases, and the closure engine counts these as labeler reads.
 Each event needs at most one read: a run start that touches both NW and NE
 reads *NW*\ :sub:`res`'s record at its own event, and NE's record is read
 at the next event, where it is merged. The record store therefore keeps one
-labeler read per event, and every update is still written into M15 within
-4 cycles of its decision.
+labeler read per event. These reads take a pending write of their slot from
+the write pipeline as every labeler read does (see Records), and every
+update is still written into M15 at clock edge *e* + 4 of its decision.
 
 Mode changes
 ~~~~~~~~~~~~
 
-The labeler keeps its own copy of ``CONNECT8``, which it loads at the event
-edge of the event that decides column 1,023. Row *R* is therefore decided
-in the mode that ``CONNECT8`` holds just before the event edge of event
-1024 *R* + 6155, the event of position 1024 *R* - 1 (for row 0 an event
-without a pixel). A write at that same edge applies one row later. The mode
-never changes inside a row, so the background merge that makes a pixel's
-NE test is always made in that pixel's own mode. A core reset clears the
-copy. A read of ``CONTROL`` returns the register, not the labeler's copy.
+``CONTROL`` is a register of the core domain like every other (see
+Register port), so the labeler's copy is loaded without a crossing. A write
+changes ``CONTROL`` at the clock edge at which the core makes the access,
+and the interface specification gives that edge from the register port. A
+read returns the register, not the labeler's copy.
+
+The labeler loads its copy from ``CONTROL`` at the event edge of every event
+that decides column 1,023. The load edge of row *R* is the event edge of
+event 1024 *R* + 6155, the event that decides position 1024 *R* - 1 (for row
+0 an event without a pixel) and carries column 11 of line *R* + 6 of the
+network. Row *R* is decided in the mode that ``CONTROL`` holds just before
+its load edge. A write whose access edge comes after the load edge of row
+*R*, up to and including the load edge of row *R* + 1, therefore applies
+from row *R* + 1. A write made while row *R* is being decided leaves the
+whole of row *R* in its old mode, and a write at the load edge of a row
+applies from the row after it. The mode never changes inside a row, so the
+background merge that makes a pixel's NE test is always made in that pixel's
+own mode.
+
+A core reset clears ``CONTROL`` and the copy. The rows after it are
+4-connected until a write of 1, and row 0 is 8-connected only when that
+write's access edge comes before the event edge of event 6155. A write whose
+request is still up when the core reset ends is made after release (see
+Register port) and counts like any later write. A register-port reset alone
+changes neither ``CONTROL`` nor the copy, and a write that it cuts off may
+or may not have been made, as for any register.
 
 8-connected loop
 ~~~~~~~~~~~~~~~~
