@@ -46,3 +46,62 @@ $(ECO_DIR)/1_synth.v: $(ECO_DIR)/inputs/synth.sha256
 	$(ECO_ORFS) $(ECO_ORFS_RESULTS)/1_2_yosys.v
 	cp $(ECO_ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(ECO_ORFS_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/base/synth_stat.txt $(ECO_DIR)/reports/synth_stat.txt
+
+# layout
+# The revision is made on the base revision's final database, read with its
+# extracted parasitics. ECO_START and ECO_VIEWS may name another routed run,
+# and ECO_OUT the folder that the layout stages write.
+ECO_START ?= $(BUILD_DIR)/6_final.odb
+ECO_VIEWS ?= $(BUILD_DIR)/views
+ECO_OUT ?= $(ECO_DIR)
+ECO_ENV = ECO_START=$(ECO_START) ECO_VIEWS=$(ECO_VIEWS) ECO_OUT=$(ECO_OUT) BUILD_DIR=$(ECO_OUT)
+ECO_TIME = /usr/bin/time -f "$(notdir $@) %e s %M kB" -a -o $(ECO_OUT)/logs/times.txt
+
+.PHONY: eco8 eco-final eco-gds eco-views check-eco
+
+eco8: $(ECO_OUT)/6_eco8.odb
+$(ECO_OUT)/6_eco8.odb: $(ECO_START) $(ECO_VIEWS)/kpsd_slow.spef flow/eco8.tcl $(ROUTE_SCRIPTS) $(CONSTRAINTS)
+	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
+	$(ECO_ENV) $(ECO_TIME) $(OPENROAD) -log $(ECO_OUT)/logs/6_eco8.log flow/eco8.tcl
+
+# final layout, netlist, parasitics and views of the revision, by the base
+# revision's scripts in its own folder
+eco-final: $(ECO_OUT)/6_final.odb
+$(ECO_OUT)/6_final.odb: $(ECO_OUT)/6_eco8.odb flow/final.tcl flow/route_picture.tcl flow/timing_report.tcl flow/timing_summary.tcl
+	BUILD_DIR=$(ECO_OUT) FINAL_SOURCE=6_eco8.odb $(ECO_TIME) $(OPENROAD) -log $(ECO_OUT)/logs/6_final.log flow/final.tcl
+	for mode in func shift; do \
+	    REPORT_DB=$@ REPORT_STAGE=route REPORT_MODE=$$mode REPORT_SPEF='$(ECO_OUT)/views/kpsd_{corner}.spef' BUILD_DIR=$(ECO_OUT) \
+	        $(OPENROAD) -log $(ECO_OUT)/logs/6_final_$$mode.log flow/timing_report.tcl || exit 1; \
+	done
+$(ECO_OUT)/6_final.def $(ECO_OUT)/6_final.v: $(ECO_OUT)/6_final.odb ;
+
+$(ECO_OUT)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --reference-dir $(ECO_OUT) \
+	    --map-files $(PLATFORM_DIR)/sg13g2.map
+
+eco-gds: $(ECO_OUT)/6_final.gds
+$(ECO_OUT)/6_final.gds: $(ECO_OUT)/6_final.def $(ECO_OUT)/klayout.lyt
+	$(ECO_TIME) klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$$(realpath $(ECO_OUT)/6_final.def) \
+	    -rd in_files="$(GDS_FILES) $(SRAM_GDS)" -rd seal_file= -rd out_file=$@ \
+	    -rd tech_file=$$(realpath $(ECO_OUT)/klayout.lyt) -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(ECO_OUT)/logs/6_gds.log 2>&1
+	! grep -i "warning" $(ECO_OUT)/logs/6_gds.log | grep -v "GDS_ALLOW_EMPTY\|purpose 'BLOCKAGE'"
+
+eco-views: $(ECO_OUT)/views/kpsd.lef
+$(ECO_OUT)/views/kpsd.lef: $(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final.gds flow/views.tcl flow/sdc_view.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS)
+	for corner in slow typ fast; do \
+	    VIEW_CORNER=$$corner BUILD_DIR=$(ECO_OUT) $(OPENROAD) -log $(ECO_OUT)/logs/views_$$corner.log flow/views.tcl || exit 1; \
+	done
+	for mode in func shift; do \
+	    VIEW_MODE=$$mode BUILD_DIR=$(ECO_OUT) $(OPENROAD) -log $(ECO_OUT)/logs/views_$$mode.log flow/sdc_view.tcl || exit 1; \
+	done
+	cp $(ECO_OUT)/6_final.v $(ECO_OUT)/views/kpsd.v
+	cp $(ECO_OUT)/6_final.gds $(ECO_OUT)/views/kpsd.gds
+
+# cells added and moved, and outline, pins, macros and clock tree against
+# the start; ECO_CHECK_DB may name another database, such as a damaged copy
+ECO_CHECK_DB ?= $(ECO_OUT)/6_final.odb
+check-eco: $(ECO_CHECK_DB) $(ECO_START)
+	@mkdir -p $(ECO_OUT)/logs
+	ECO_START=$(ECO_START) ECO_DB=$(ECO_CHECK_DB) $(OPENROAD) -log $(ECO_OUT)/logs/check_eco.log checks/check_eco.tcl
