@@ -781,9 +781,17 @@ Leaf clusters hold at most 8 sinks, the kit's fanout limit, and at most 6 in
 the labeler region, to leave room for the 8-connectivity revision's
 flip-flops. ``reg_clk`` enters on the north edge with its own small tree.
 
-Each macro clock pin has a leg of its own from the trunk, with delay cells
-that put the leads of its registers in the middle of the slow window. The
-register tree is balanced in two steps. A clock gate's registers are first
+The register part has a trunk of its own. It runs from the root buffer at
+the pin up the spine to the middle of the channels and branches there to a
+tap at the height of each channel, with the same number of repeaters on
+every branch. Each register and clock gate on ``clk`` hangs on the tap of
+its channel, or of the nearest channel for those in the spine, and the tree
+builder works below the taps. No clock net then crosses a macro row. A net
+that did was routed round through the spine, at up to three times its
+length, because the macros block Metal1 to Metal4 and Metal5 runs east to
+west. Each macro clock pin has a leg of its own from the macro trunk, with
+delay cells that put the leads of its registers in the middle of the slow
+window. The register tree is balanced in two steps. A clock gate's registers are first
 moved together by buffers at the gate's clock input, and then every leaf,
 behind the gates too, gets buffers at its own input. Both steps pad towards
 the latest register and never past it.

@@ -231,14 +231,17 @@ proc clock_port {term} {
     return ""
 }
 
-# Repeaters at even steps along a run from one point to another. The net
-# that reaches the far end is returned for the cell that stands there.
-proc repeat_line {net from to master prefix step} {
+# Repeaters at even steps along a run from one point to another, or a given
+# count of them. The net that reaches the far end is returned for the cell
+# that stands there.
+proc repeat_line {net from to master prefix step {count {}}} {
     set block [ord::get_db_block]
     lassign $from x0 y0
     lassign $to x1 y1
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    set count [expr {int(ceil(double($length) / [ord::microns_to_dbu $step])) - 1}]
+    if {$count eq ""} {
+        set count [expr {int(ceil(double($length) / [ord::microns_to_dbu $step])) - 1}]
+    }
     for {set index 1} {$index <= $count} {incr index} {
         set fraction [expr {double($index) / ($count + 1)}]
         set repeater [odb::dbInst_create $block $master ${prefix}_$index]

@@ -27,17 +27,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# register trees
-# The tree builder's dummy loads would take leaves past the fanout limit.
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $leaf_sinks \
-    -macro_clustering_size $leaf_sinks -macro_clustering_max_diameter $gate_cluster_diameter \
-    -distance_between_buffers $clock_buffer_distance \
-    -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -dont_use_dummy_load -repair_clock_nets
-
 # clock roots at the pins
-# The tree builder starts its trunk far from the pin, so each clock pin
-# gets its own root buffer beside it.
+# Each clock pin gets its own root buffer beside it, so that the trees
+# start at the pins.
 foreach port {clk reg_clk} {
     set net [[$block findBTerm $port] getNet]
     set box [[$block findBTerm $port] getBBox]
@@ -55,8 +47,82 @@ foreach port {clk reg_clk} {
     place_at $root [list $x [expr {min(max($y, [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax])}]]
 }
 
-# labeler region: channel B east of the west column, spine included
+# register trunk
+# The macros block Metal1 to Metal4 and Metal5 runs east to west, so a
+# clock net that crosses a macro row is routed round through the spine.
+# The tree builder's nets that crossed rows came out up to three times
+# their length in global routing, and spread the registers by 0.85 ns
+# there. So the clk sinks are split by channel, the spine's by the nearest
+# channel, and a trunk from the root up the spine to the middle of the
+# channels branches to a tap at each channel's height. Every branch has
+# the same number of repeaters, so the taps come close in time, and the
+# tree builder works below the taps only.
 set west_box [[find_macro u_lb_e1_e2] getBBox]
+set spine_x [expr {([$west_box xMax] + [[[find_macro u_flag_delay] getBBox] xMin]) / 2}]
+set tap_master [[ord::get_db] findMaster $clock_root_buffer]
+set channel_middles {}
+foreach {channel units} $channel_macros {
+    set low [[[find_macro [lindex $units 0]] getBBox] yMax]
+    set high [[[find_macro [lindex $units 1]] getBBox] yMin]
+    dict set channel_middles $channel [expr {($low + $high) / 2}]
+}
+set root_net [$block findNet clknet_root_clk]
+set channel_sinks {}
+foreach term [net_loads $root_net] {
+    lassign [$term getAvgXY] found x y
+    set nearest ""
+    dict for {channel middle} $channel_middles {
+        if {$nearest eq "" || abs($y - $middle) < $distance} {
+            set nearest $channel
+            set distance [expr {abs($y - $middle)}]
+        }
+    }
+    dict lappend channel_sinks $nearest $term
+    $term disconnect
+}
+set middles [dict values $channel_middles]
+set branch_point [list $spine_x [expr {([tcl::mathfunc::min {*}$middles] + [tcl::mathfunc::max {*}$middles]) / 2}]]
+lassign [[$block findInst clkbuf_root_clk] getLocation] root_x root_y
+set branch [odb::dbInst_create $block $tap_master clkbuf_trunk_branch]
+set branch_net [odb::dbNet_create $block clknet_trunk_branch]
+$branch_net setSigType CLOCK
+[$branch findITerm A] connect [repeat_line $root_net [list $root_x $root_y] $branch_point $tap_master clkbuf_trunk $macro_repeat_step]
+[$branch findITerm X] connect $branch_net
+place_at $branch $branch_point
+set longest [tcl::mathfunc::max {*}[lmap middle $middles {expr {abs($middle - [lindex $branch_point 1])}}]]
+set repeaters [expr {int(ceil(double($longest) / [ord::microns_to_dbu $macro_repeat_step])) - 1}]
+set clock_nets {}
+dict for {channel sinks} $channel_sinks {
+    set tap_point [list $spine_x [dict get $channel_middles $channel]]
+    set tap [odb::dbInst_create $block $tap_master clkbuf_tap_$channel]
+    set tap_net [odb::dbNet_create $block clknet_tap_$channel]
+    $tap_net setSigType CLOCK
+    [$tap findITerm A] connect [repeat_line $branch_net $branch_point $tap_point $tap_master clkbuf_trunk_$channel $macro_repeat_step $repeaters]
+    [$tap findITerm X] connect $tap_net
+    place_at $tap $tap_point
+    foreach term $sinks {
+        $term connect $tap_net
+    }
+    lappend clock_nets [$tap_net getName]
+}
+detailed_placement
+
+# register trees
+# Below the taps, below each clock gate and below the reg_clk root. The
+# tree builder's dummy loads would take leaves past the fanout limit.
+lappend clock_nets clknet_root_reg_clk
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+        lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+clock_tree_synthesis -clk_nets [join $clock_nets] -sink_clustering_enable -sink_clustering_size $leaf_sinks \
+    -macro_clustering_size $leaf_sinks -macro_clustering_max_diameter $gate_cluster_diameter \
+    -distance_between_buffers $clock_buffer_distance \
+    -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -dont_use_dummy_load -repair_clock_nets
+
+# labeler region: channel B east of the west column, spine included
 set labeler_region [list [$west_box xMax] [[[find_macro u_flag_delay] getBBox] yMax] \
     [[$block getCoreArea] xMax] [[[find_macro u_record_store] getBBox] yMin]]
 
@@ -159,8 +225,6 @@ detailed_placement
 # legs are repeated at short steps: their delay is then mostly in cells,
 # which scale between corners as the register tree does, and little in
 # wire, which does not.
-set spine_x [expr {([$west_box xMax] + [[[find_macro u_flag_delay] getBBox] xMin]) / 2}]
-set tap_master [[ord::get_db] findMaster $clock_root_buffer]
 set leg_master [[ord::get_db] findMaster sg13g2_buf_8]
 set feed [$block findNet clknet_root_clk]
 lassign [[$block findInst clkbuf_root_clk] getLocation] feed_x feed_y
