@@ -171,8 +171,11 @@ description left the case out.
        Blobs and label state carry over a change back to 0, and only a core
        reset brings back the base behaviour. A run is compared with the base
        revision only while no row has been 8-connected.
-     - 8-connected run ``eco_mode_change`` (this image, ``CONNECT8``
-       cleared in row 1); the base runs repeated with the bit at 0
+     - bench run ``modes`` (this image after a core reset, ``CONNECT8``
+       written 1 before the load edge of row 0 and 0 in mid-row 1, one
+       record of area 4 and height 4); the 4-connected passes of
+       ``labeler``, ``exhaustion`` and ``backpressure``, with the bit at 0
+       from a core reset
    * - E2
      - The row at which a ``CONTROL`` write applies was given only against
        the load edge of the labeler's copy, with no edge for the write that
@@ -184,8 +187,8 @@ description left the case out.
        interface specification now counts from the ports (third ``clk``
        edge after the ``reg_clk`` edge that takes the request). A write at
        the load edge applies one row later.
-     - run ``eco_mode_change`` (access edge one ``clk`` edge before, at and
-       after the load edge of a row)
+     - bench run ``modes`` (24 writes whose access edges fall one ``clk``
+       edge before, at and after the load edge of a row, each case counted)
    * - E3
      - "With ``CONNECT8`` set" named the register, while the mode is the
        labeler's copy. A write taking effect at column 100 of row *R* made
@@ -195,8 +198,9 @@ description left the case out.
      - The specification defines 8-connected and 4-connected rows by the
        copy once and uses those terms throughout. The interface
        specification defines diagonal contact per row.
-     - run ``eco_mode_change`` (write in mid-row with diagonal contacts
-       before and after its column)
+     - bench run ``modes`` (two writes in mid-row between diagonal contacts
+       left and right of the write's column, and host writes every three
+       lines)
    * - E4
      - With ``CONNECT8`` at 1, the mode after a core reset alone was open,
        because the text did not say which reset clears ``CONTROL``.
@@ -204,8 +208,10 @@ description left the case out.
      - A core reset clears ``CONTROL`` and the copy, so rows are 4-connected
        until the bit is written again. A register-port reset alone keeps
        both.
-     - run ``eco_resets`` (each reset alone in mid-traffic with the bit at
-       1, ``CONTROL`` read in the first access after each)
+     - bench run ``resets`` (each reset alone and both in traffic with the
+       bit at 1, ``CONTROL`` read in the first access after each, and a
+       port reset between 8-connected rows); bench run ``modes`` (rows
+       after a core reset and after a port reset)
    * - E5
      - A merge reads the record of *N*\ :sub:`res`, another label than W,
        while the forwarding rule named only a later pixel of the same label.
@@ -218,8 +224,9 @@ description left the case out.
        it, and the image gives the right records on both revisions with the
        merge served from the write pipeline. The Records section now states
        the write edge and the compare. The base runs do not reach the case.
-     - run ``eco_forwarding`` in both modes (this image at both belt edges
-       and mid-belt, events back to back)
+     - bench runs ``labeler`` in both modes and ``connect8`` (this image at
+       columns 3 to 6, at both belt edges and mid-belt, events back to
+       back, one record of area 9 and height 3 each)
 
 These cases were worked through the revision without a fault:
 

@@ -299,7 +299,26 @@
    // rst_n is held as long as reg_rst_n, because the register handshake sets its length
    function automatic real core_minimum();
      return 2.0 * REGISTER_PERIOD;
-@@ -1049,7 +1184,8 @@
+@@ -1023,6 +1158,18 @@
+     end
+   endfunction
+ 
++  // One blob b holds columns x and x + 3 of the row before. The row joins b at
++  // x and, three events later, merges b into a new label at x + 3. That merge
++  // reads b's record at the edge that writes the join's update, so it can only
++  // take the update from the write pipeline.
++  function automatic void add_forwarding(kpsd_scene scene, int x, int row);
++    scene.add_rectangle(x, row - 2, 4, 1);
++    scene.add_pixel(x, row - 1);
++    scene.add_pixel(x + 3, row - 1);
++    scene.add_pixel(x, row);
++    scene.add_rectangle(x + 2, row, 2, 1);
++  endfunction
++
+   // runs
+   task automatic test_workload();
+     kpsd_scene scene;
+@@ -1049,7 +1196,8 @@
      join
      check(last_segment >= 3, $sformatf("only %0d banks arrived at 1,040-cycle lines", last_segment));
  
@@ -309,7 +328,7 @@
      allow_exhausted = 1'b1;
      allow_overrun = 1'b1;
      seen_exhausted = 1'b0;
-@@ -1076,6 +1212,7 @@
+@@ -1076,6 +1224,7 @@
      watchdog_ns = 2.0e6;
      scene = new(8'h40, 1'b1, 23);
      order_check = 1'b1;
@@ -317,7 +336,7 @@
      // the first marker comes 14 lines after reset, and those lines form no segment
      marker_rows[14] = 1'b1;
      marker_rows[28] = 1'b1;
-@@ -1129,6 +1266,7 @@
+@@ -1129,6 +1278,7 @@
          read_bank(segment);
          check(segment == 1, $sformatf("segments: first bank is segment %0d", segment));
          clear_status(32'h1);
@@ -325,7 +344,7 @@
          // bank 2: read, left unacknowledged
          wait (lines_sent >= 43);
          read_bank(segment);
-@@ -1144,6 +1282,7 @@
+@@ -1144,6 +1294,7 @@
          check(!status[BANK_READY] && !status[BANK_OVERRUN], $sformatf("segments: STATUS %h after clearing both bank flags", status));
          check_counter(ADDRESS_SOS_DROPPED);
          check_counter(ADDRESS_LINES);
@@ -333,7 +352,7 @@
          // bank 4 is read while it is replaced, so SEGMENT differs and the read repeats
          wait (lines_sent == 69 && columns_sent >= 900);
          read_bank(segment, 2);
-@@ -1168,6 +1307,7 @@
+@@ -1168,6 +1319,7 @@
        reg_expect(ADDRESS_VOLUME + 8'(k), 0, "segments: volume or difference after a core reset");
      check_status(status);
      check(status == 0, $sformatf("segments: STATUS %h after a core reset", status));
@@ -341,7 +360,7 @@
      check_counters();
      // 28 lines without a segment, then a marker that is always accepted
      marker_rows.delete();
-@@ -1177,6 +1317,7 @@
+@@ -1177,6 +1329,7 @@
      marker_rows[154] = 1'b1;
      fork
        begin
@@ -349,7 +368,7 @@
          wait (lines_sent >= 76 + 50);
          check_status(status);
          check(!status[BANK_READY], "segments: a bank for the lines before the first marker after reset");
-@@ -1203,6 +1344,7 @@
+@@ -1203,6 +1356,7 @@
      watchdog_ns = 2.0e6;
      scene = new(8'h40, 1'b1, 41);
      order_check = 1'b1;
@@ -357,16 +376,30 @@
      marker_rows[0] = 1'b1;
      marker_rows[28] = 1'b1;
      scene.add_rectangle(996, 1, 28, 12);
-@@ -1340,7 +1482,7 @@
+@@ -1317,6 +1471,11 @@
+     scene.add_pixel(600, 36);
+     scene.add_pixel(601, 37);
+     scene.add_pixel(602, 38);
++    // merge reads served by the write pipeline, at both belt edges and mid-belt
++    add_forwarding(scene, 0, 3);
++    add_forwarding(scene, 503, 3);
++    add_forwarding(scene, 1020, 3);
++    add_forwarding(scene, 3, 59);
+     // thin streak
+     scene.add_rectangle(700, 2, 1, 49);
+     // class depths
+@@ -1340,7 +1499,9 @@
      join
      check_scene_end("labeler");
      check(last_segment == 4, $sformatf("labeler: %0d banks checked, expected 4", last_segment));
 -    check(received.size() > 90, $sformatf("labeler: only %0d records", received.size()));
 +    check(received.size() > (connect8_written ? 80 : 90), $sformatf("labeler: only %0d records", received.size()));
++    check(records_like(9, 3, 0) == 4,
++          $sformatf("labeler: %0d records of the forwarding image, expected 4", records_like(9, 3, 0)));
    endtask
  
    task automatic test_exhaustion();
-@@ -1519,10 +1661,13 @@
+@@ -1519,10 +1680,13 @@
      check(add_merge_sweep(scene, 530, 124) < 1020, "saturation: the merge sweep outlasts the streak");
      last_row = 1037;
  
@@ -381,7 +414,7 @@
        send_scene_line(scene, row, COLUMNS, 0);
        while (counted < golden.closed.size()) begin
          if (golden.closed[counted].area > 1)
-@@ -1575,7 +1720,8 @@
+@@ -1575,7 +1739,8 @@
        if (address != ADDRESS_BELT_LEVEL)
          reg_write_value(8'(address), host_rng.next());
      for (int address = 0; address < 256; address++)
@@ -391,7 +424,7 @@
  
      // read-write and reserved bits
      marker_rows.delete();
-@@ -1587,9 +1733,12 @@
+@@ -1587,9 +1752,12 @@
        check(value == {24'd0, level}, $sformatf("regs: BELT_LEVEL reads %h after writing %h", value, level));
      end
      reg_write_value(ADDRESS_CONTROL, 32'h1);
@@ -406,7 +439,7 @@
  
      // back to back with reg_req held high
      for (int i = 0; i < 30; i++) begin
-@@ -1600,8 +1749,11 @@
+@@ -1600,8 +1768,11 @@
        check(value == level, $sformatf("regs: back-to-back read of BELT_LEVEL %h, wrote %h", value, level));
        reg_access(1'b0, ADDRESS_ID, 0, value, 1'b1);
        check(value == IDENTIFIER, $sformatf("regs: back-to-back read of ID %h", value));
@@ -419,7 +452,7 @@
      end
  
      // events for every flag and counter, at a threshold of 0x80
-@@ -1612,12 +1764,14 @@
+@@ -1612,12 +1783,14 @@
      marker_rows[13] = 1'b1;
      marker_rows[26] = 1'b1;
      add_random_blobs(scene, 0, 16, 150, 8);
@@ -434,8 +467,11 @@
      send_scene_line(scene, 7, 1030);
      play(scene, 8, 27);
      idle_cycles(40);
-@@ -1762,7 +1916,9 @@
+@@ -1760,9 +1933,12 @@
+     realtime start;
+     int step;
      int first_line;
++    int port_row;
      watchdog_ns = 2.5e6;
  
 -    // a request raised during a long core reset waits for the release
@@ -445,7 +481,7 @@
      start = $realtime;
      fork
        core_reset(1500.0);
-@@ -1773,6 +1929,8 @@
+@@ -1773,6 +1949,8 @@
        end
      join
      check(acknowledge_time > start + 1500.0, "resets: register access served while the core was in reset");
@@ -454,7 +490,7 @@
  
      // a request raised during a long port reset is taken after the release
      start = $realtime;
-@@ -1785,6 +1943,7 @@
+@@ -1785,6 +1963,7 @@
        end
      join
      check(acknowledge_time > start + 800.0, "resets: register access served while the port was in reset");
@@ -462,7 +498,7 @@
  
      // each reset across every cycle of a transfer
      step = 0;
-@@ -1800,6 +1959,7 @@
+@@ -1800,6 +1979,7 @@
      for (int round = 0; round < 6; round++) begin
        int kind;
        kind = round % 3;
@@ -470,7 +506,20 @@
        fork
          random_traffic(pixel_rng.range(2, 5));
          begin
-@@ -1813,6 +1973,7 @@
+@@ -1807,12 +1987,20 @@
+           apply_resets(kind != PORT, kind != CORE, 1'b0);
+           #(kind == CORE ? core_minimum() : port_minimum());
+           apply_resets(1'b1, 1'b1, 1'b1);
++
++          // the later rounds read CONTROL in the first access
++          if (round >= 3) begin
++            reg_read(ADDRESS_CONTROL, value, 1'b1);
++            check(value == 32'(kind == PORT),
++                  $sformatf("resets: CONTROL %h in the first access after a reset in traffic, kind %0d", value, kind));
++          end
+           reg_read(ADDRESS_BELT_LEVEL, value, 1'b1);
+           if (kind != PORT)
+             check(value == BELT_LEVEL_RESET, $sformatf("resets: BELT_LEVEL %h after a core reset in traffic", value));
            else
              check(value[7:0] == belt_level_now, $sformatf("resets: BELT_LEVEL %h changed by a port reset", value));
            belt_level_now = value[7:0];
@@ -478,15 +527,43 @@
          end
        join
        ready_mode = READY_HIGH;
-@@ -1884,6 +2045,7 @@
-         reg_read(ADDRESS_BELT_LEVEL, value, 1'b1);
+@@ -1863,6 +2051,7 @@
+     marker_rows[14] = 1'b1;
+     marker_rows[27] = 1'b1;
+     add_random_blobs(scene, 0, 16, 150, 7);
++    add_probes(scene, 1, 20);
+     ready_mode = READY_HIGH;
+     idle_cycles(3);
+     apply_resets(1'b1, 1'b1, 1'b0);
+@@ -1877,13 +2066,19 @@
+     first_line = lines_sent;
+     fork
+       begin
+-        // a port reset in mid-traffic leaves the core running
+-        wait (lines_sent >= first_line + 5);
++        // a port reset in mid-traffic leaves the core running, and the rows
++        // on both sides of it 8-connected
++        set_mode(1'b1);
++        wait (lines_sent >= first_line + 9);
+         #(2345.6);
++        port_row = int'((events_seen - MODE_EVENT) / COLUMNS);
+         port_reset(port_minimum());
+-        reg_read(ADDRESS_BELT_LEVEL, value, 1'b1);
++        reg_read(ADDRESS_CONTROL, value, 1'b1);
++        check(value == 1, $sformatf("resets: CONTROL %h in the first access after a port reset in traffic", value));
++        reg_read(ADDRESS_BELT_LEVEL, value);
          check(value == BELT_LEVEL_RESET, "resets: BELT_LEVEL changed by a port reset");
          check_counters();
 +        toggle_every(4);
          host_loop(20, 80);
        end
        begin
-@@ -1896,11 +2058,329 @@
+@@ -1893,14 +2088,394 @@
+       end
+     join
+     check_scene_end("resets, after the last reset");
++    check(golden.row_connect8[port_row - 1] && golden.row_connect8[port_row] && golden.row_connect8[port_row + 1],
++          $sformatf("resets: rows %0d to %0d around the port reset are not 8-connected", port_row - 1, port_row + 1));
      check(last_segment == 2, $sformatf("resets: %0d banks checked after the last reset, expected 2", last_segment));
    endtask
  
@@ -593,6 +670,12 @@
 +    for (int x = 1; x <= 99; x += 2)
 +      scene.add_pixel(x, 72);
 +
++    // merge reads served by the write pipeline
++    add_forwarding(scene, 0, 57);
++    add_forwarding(scene, 503, 57);
++    add_forwarding(scene, 1020, 57);
++    add_forwarding(scene, 3, 69);
++
 +    // run starts that need the records of both NW and NE
 +    for (int x = 0; x < 1000; x += 40) begin
 +      scene.add_pixel(x, 74);
@@ -624,6 +707,7 @@
 +          records_like(41, 2, 0) == 1 && records_like(4, 2, 0) == 1 && records_like(42, 6, 1) == 1,
 +          "connect8: NW and NE joins or merges differ from the scene");
 +    check(records_like(3, 1, 0) == 50 && records_like(100, 2, 0) == 1, "connect8: closures under labeler reads");
++    check(records_like(9, 3, 0) == 4, "connect8: the forwarding image is not one blob at each place");
 +
 +    // labels run out at the 8-connected rate with the host stalled: a run start
 +    // that touches NE alone then finds no label, and its NE is not joined
@@ -660,10 +744,10 @@
 +
 +  // A probe for row R joins (x, R - 1) and (x + 1, R), or (x + 1, R - 1) and
 +  // (x, R), through a diagonal alone, so row R's mode shows in its records.
-+  function automatic void add_probes(kpsd_scene scene, int first, int last);
++  function automatic void add_probes(kpsd_scene scene, int first, int last, int origin = 40);
 +    for (int row = first; row <= last; row++) begin
 +      int x;
-+      x = 40 + 6 * (row % 100);
++      x = origin + 6 * (row % 100);
 +      scene.add_pixel(x + row % 2, row - 1);
 +      scene.add_pixel(x + 1 - row % 2, row);
 +    end
@@ -688,6 +772,7 @@
 +    int same;
 +    int late;
 +    longint sweep_writes[$];
++    longint middle_writes[$];
 +    watchdog_ns = 2.0e6;
 +    scene = new(8'h40, 1'b1, 107);
 +    order_check = 1'b1;
@@ -696,6 +781,7 @@
 +    marker_rows[36] = 1'b1;
 +    marker_rows[50] = 1'b1;
 +    add_probes(scene, 1, 52);
++    add_probes(scene, 28, 33, 400);
 +
 +    // blocks from the first rows after reset, where a stage takes the outside
 +    // value for rows it has not written, and a bright block at the left edge
@@ -729,6 +815,18 @@
 +          reg_access(1'b1, ADDRESS_CONTROL, 32'(!connect8_written), value, 1'b0, 400, 1'b1);
 +        end
 +        sweep_writes = write_edges;
++
++        // writes in mid-row, between the row's two probes
++        for (int k = 35; k <= 37; k += 2) begin
++          realtime target;
++          wait (lines_started > first_line + k);
++          target = line_start_time + 470.0 * clock_period - 30.0;
++          if (target > $realtime)
++            #(target - $realtime);
++          clear_of_register_edges();
++          reg_access(1'b1, ADDRESS_CONTROL, 32'(!connect8_written), value, 1'b0, 400, 1'b1);
++        end
++        middle_writes = write_edges[sweep_writes.size():$];
 +        toggle_every(3);
 +        host_loop(20, 80);
 +      end
@@ -761,6 +859,18 @@
 +             early, same, late);
 +    check(sweep_writes.size() == 24, $sformatf("modes: %0d CONTROL changes in the sweep, expected 24", sweep_writes.size()));
 +    check(early > 0 && same > 0 && late > 0, "modes: the sweep missed the edge where the labeler takes the mode");
++    check(middle_writes.size() == 2, $sformatf("modes: %0d CONTROL changes in mid-row, expected 2", middle_writes.size()));
++    foreach (middle_writes[i]) begin
++      int row;
++      row = -1;
++      foreach (boundary_edge[r])
++        if (boundary_edge[r] < middle_writes[i])
++          row = r;
++      check(row >= 0 && boundary_edge.exists(row + 1) && middle_writes[i] - boundary_edge[row] > 300 &&
++            boundary_edge[row + 1] - middle_writes[i] > 300, "modes: a mid-row write landed near a row's mode edge");
++      check(golden.row_connect8[row] != golden.row_connect8[row + 1],
++            $sformatf("modes: row %0d, written in mid-row, did not keep its old mode to its end", row));
++    end
 +
 +    // a core reset clears CONTROL, and the rows after it are 4-connected
 +    set_mode(1'b1);
@@ -785,6 +895,33 @@
 +    play(scene, 23, 46);
 +    check_scene_end("modes, after a port reset", 23);
 +    check(received.size() == 14 && records_like(2, 2, 0) == 14, "modes: probes apart after a port reset");
++
++    // A change back to 0 keeps what an 8-connected row joined. Column 3 of row 1
++    // meets column 2 of row 0 through NW, so the column closes with that pixel
++    // as one blob of area 4 and height 4, where the base revision gives two.
++    core_reset(core_minimum());
++    idle_cycles(4);
++    set_mode(1'b1);
++    marker_rows.delete();
++    scene = new(8'h40, 1'b1, 127);
++    scene.add_pixel(2, 0);
++    scene.add_pixel(5, 0);
++    scene.add_rectangle(3, 1, 1, 3);
++    first_line = lines_started;
++    fork
++      play(scene, 0, 11);
++      begin
++        // row 1 is decided while line 7 enters the network
++        wait (lines_started > first_line + 7);
++        #(300.0 * clock_period);
++        set_mode(1'b0);
++      end
++    join
++    check_scene_end("modes, CONNECT8 cleared in row 1");
++    check(golden.row_connect8[0] && golden.row_connect8[1] && !golden.row_connect8[2] && !golden.row_connect8[4],
++          "modes: rows 0 and 1 are not 8-connected, or rows 2 to 4 not 4-connected");
++    check(received.size() == 2 && records_like(4, 4, 0) == 1 && records_like(1, 1, 0) == 1,
++          "modes: the column at 3 did not close with its corner pixel after CONNECT8 was cleared in row 1");
 +  endtask
 +
 +  // a labeler run's scene once in each mode, with both resets between
@@ -816,7 +953,7 @@
      pixel_rng = new(seed);
      host_rng = new(seed + 1);
      ready_rng = new(seed + 2);
-@@ -1909,18 +2389,25 @@
+@@ -1909,18 +2484,25 @@
      new_context();
      $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clock_period);
      power_up();
