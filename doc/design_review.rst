@@ -223,7 +223,8 @@ description left the case out.
        the label, with the writes at the read edge and the two edges after
        it, and the image gives the right records on both revisions with the
        merge served from the write pipeline. The Records section now states
-       the write edge and the compare. The base runs do not reach the case.
+       the write edge and the compare. The base runs do not reach the case;
+       the revision's 4-connected pass of ``labeler`` does.
      - bench runs ``labeler`` in both modes and ``connect8`` (this image at
        columns 3 to 6, at both belt edges and mid-belt, events back to
        back, one record of area 9 and height 3 each)
