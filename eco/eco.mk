@@ -59,15 +59,28 @@ ECO_TIME = /usr/bin/time -f "$(notdir $@) %e s %M kB" -a -o $(ECO_OUT)/logs/time
 
 .PHONY: eco8 eco-final eco-gds eco-views check-eco
 
+# As in the base flow, a stage reruns when the content of its inputs
+# changes, not their dates.
+define eco_inputs
+$(ECO_OUT)/inputs/$(1).sha256: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
 eco8: $(ECO_OUT)/6_eco8.odb
-$(ECO_OUT)/6_eco8.odb: $(ECO_START) $(ECO_VIEWS)/kpsd_slow.spef flow/eco8.tcl $(ROUTE_SCRIPTS) $(CONSTRAINTS)
+$(ECO_VIEWS)/kpsd_slow.spef: $(ECO_START) ;
+$(eval $(call eco_inputs,eco8,$(ECO_START) $(ECO_VIEWS)/kpsd_slow.spef flow/eco8.tcl $(ROUTE_SCRIPTS) $(CONSTRAINTS)))
+$(eval $(call eco_inputs,final,$(ECO_OUT)/6_eco8.odb flow/final.tcl flow/route_picture.tcl flow/timing_report.tcl flow/timing_summary.tcl))
+$(eval $(call eco_inputs,views,$(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final.gds flow/views.tcl flow/sdc_view.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS)))
+$(ECO_OUT)/6_eco8.odb: $(ECO_OUT)/inputs/eco8.sha256
 	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
 	$(ECO_ENV) $(ECO_TIME) $(OPENROAD) -log $(ECO_OUT)/logs/6_eco8.log flow/eco8.tcl
 
 # final layout, netlist, parasitics and views of the revision, by the base
 # revision's scripts in its own folder
 eco-final: $(ECO_OUT)/6_final.odb
-$(ECO_OUT)/6_final.odb: $(ECO_OUT)/6_eco8.odb flow/final.tcl flow/route_picture.tcl flow/timing_report.tcl flow/timing_summary.tcl
+$(ECO_OUT)/6_final.odb: $(ECO_OUT)/inputs/final.sha256
 	BUILD_DIR=$(ECO_OUT) FINAL_SOURCE=6_eco8.odb $(ECO_TIME) $(OPENROAD) -log $(ECO_OUT)/logs/6_final.log flow/final.tcl
 	for mode in func shift; do \
 	    REPORT_DB=$@ REPORT_STAGE=route REPORT_MODE=$$mode REPORT_SPEF='$(ECO_OUT)/views/kpsd_{corner}.spef' BUILD_DIR=$(ECO_OUT) \
@@ -89,7 +102,7 @@ $(ECO_OUT)/6_final.gds: $(ECO_OUT)/6_final.def $(ECO_OUT)/klayout.lyt
 	! grep -i "warning" $(ECO_OUT)/logs/6_gds.log | grep -v "GDS_ALLOW_EMPTY\|purpose 'BLOCKAGE'"
 
 eco-views: $(ECO_OUT)/views/kpsd.lef
-$(ECO_OUT)/views/kpsd.lef: $(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final.gds flow/views.tcl flow/sdc_view.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS)
+$(ECO_OUT)/views/kpsd.lef: $(ECO_OUT)/inputs/views.sha256
 	for corner in slow typ fast; do \
 	    VIEW_CORNER=$$corner BUILD_DIR=$(ECO_OUT) $(OPENROAD) -log $(ECO_OUT)/logs/views_$$corner.log flow/views.tcl || exit 1; \
 	done

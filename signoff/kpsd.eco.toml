@@ -11,4 +11,25 @@ gds = "build/eco/6_final.gds"
 [frozen]
 start = "build/kpsd/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the 8-connectivity change is made on the routed base database"
+except = ["u_labeler.connect_mode*", "u_labeler.north_before_*", "u_labeler.update_pixel*", "u_record_store.second_pixel*", "u_record_store.third_pixel*", "u_regs.connect8*"]
+reason = "the 8-connectivity change is made on the routed base database; its seven new flip-flops join existing clock leaves"
+
+# the requirements' bound on the change
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 300
+
+[[fault]]
+name = "eco_scan_enable_tied_off"
+needs = ["build/eco/6_final.v", "build/eco/6_final.odb"]
+build = '''sed -i "0,/\.SCE([^)]*)/s//.SCE(1'b0)/" build/eco/6_final.v'''
+command = "make -o build/eco/6_final.odb -o build/kpsd/6_final.odb check-scan SCAN_NETLIST=build/eco/6_final.v"
+says = "FAIL check-scan"
+
+[[fault]]
+name = "eco_clock_buffer_moved"
+needs = ["build/eco/6_final.odb", "build/kpsd/6_final.odb"]
+build = "openroad -no_init -exit tests/cases/eco_fault.tcl"
+command = "make -o build/eco/6_final.odb -o build/kpsd/6_final.odb check-eco"
+says = "FAIL check-eco"
