@@ -82,9 +82,21 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 set_max_transition $max_data_slew [current_design]
-repair_design
+repair_design -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# scan shift
+# In scan test the reset ports act directly on the flip-flops, and the shift
+# constraints time them as ports with their removal checks, which the
+# functional constraints leave out. Those checks are repaired with the shift
+# constraints read over the functional ones, which are then read again.
+read_sdc flow/constraints/kpsd_shift.sdc
+repair_timing -hold -hold_margin $hold_margin
+read_sdc flow/constraints/kpsd_func.sdc
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set_false_path -setup -from [get_ports {scan_en test_mode}]
 
 # Cells that the repair left alone are locked while the new and resized ones
 # are legalized, so that only those move.

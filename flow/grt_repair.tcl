@@ -20,9 +20,21 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 estimate_parasitics -global_routing
 
 # repair against the global routes
-repair_design
+repair_design -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# scan shift
+# In scan test the reset ports act directly on the flip-flops, and the shift
+# constraints time them as ports with their removal checks, which the
+# functional constraints leave out. Those checks are repaired with the shift
+# constraints read over the functional ones, which are then read again.
+read_sdc flow/constraints/kpsd_shift.sdc
+repair_timing -hold -hold_margin $hold_margin
+read_sdc flow/constraints/kpsd_func.sdc
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set_false_path -setup -from [get_ports {scan_en test_mode}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/congestion_repair.rpt

@@ -101,6 +101,10 @@ set macro_delay_cells {
 # The kit allows 2.5 ns of slew, which long nets across the channels reach
 # with little cost at placement and much after routing, so the repairs hold
 # data nets to less.
+# Extraction after the last reroute read a macro output 3.5% over its
+# capacitance limit where the estimates had met it (run r07), so the
+# repairs keep 10% from the limits.
+set cap_margin 10
 set setup_margin 0.05
 set hold_margin 0.05
 set max_data_slew 0.75
