@@ -46,7 +46,7 @@ proc leaf {pin} {
     if {[llength $driver] == 0} {
         return "no cell driver"
     }
-    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     set box [$inst getBBox]
     format "%s (%s at %.1f, %.1f um)" [$inst getName] [[$inst getMaster] getName] \
         [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]
