@@ -64,3 +64,21 @@ decided something are beside this table.
      - clean (sign-off DRC)
      - 895,813
 
+   * - r06 (in `r07 <r07_clock_trunk.rst>`_)
+     - 7fb67bd
+     - global route, stopped in detailed routing
+     - +0.092 (global route)
+     - 0.00
+     - +0.068 (slow), -0.037 (fast, before the ECO round)
+     - 0
+     - not routed
+     - 925,564 (global route)
+   * - `r07 <r07_clock_trunk.rst>`_
+     - fb4102b
+     - sign-off: FAIL (shift removal, one macro output capacitance, a check-clock error in a fault run)
+     - +0.052
+     - 0.00
+     - +0.127 (slow), +0.035 (fast); shift removal -0.063 (fast)
+     - 0
+     - clean (sign-off DRC)
+     - 941,793
