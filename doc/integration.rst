@@ -95,15 +95,38 @@ Clocks and resets
 -----------------
 
 ``clk`` (120 MHz) and ``reg_clk`` (50 MHz) are asynchronous to each other
-and are balanced inside the block. The SRAM clock pins are fed from a
-branch of the ``clk`` tree ahead of the register tree, so the macros lead
-the registers by 1.0 to 1.4 ns at the slow corner. Port timing is stated
-against the mean clock arrival at the port registers, so the chip's budget
-uses the insertion delay in the Liberty model.
+and are balanced inside the block. The ``clk`` tree starts at a root
+buffer beside the pin, and a trunk up the spine feeds a tap at the height
+of each channel, from which the registers' trees are built. The SRAM clock
+pins are fed from a second trunk beside it, one leg to each pin, so that
+the macros lead the registers by 1.0 to 1.4 ns at the slow corner. Port
+timing is stated against the mean clock arrival at the port registers, so
+the chip's budget uses the insertion delay in the Liberty model.
+
+Clock arrival at the registers, from the clock pin, measured by
+``check-clock`` on the final database of run r07 with its extracted
+wires (minimum, mean and maximum):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow
+     - typical
+     - fast
+   * - ``clk``
+     - 4.072 / 4.160 / 4.453 ns
+     - 2.572 / 2.636 / 2.833 ns
+     - 1.745 / 1.802 / 1.943 ns
+   * - ``reg_clk``
+     - 0.465 / 0.470 / 0.474 ns
+     - 0.291 / 0.296 / 0.300 ns
+     - 0.194 / 0.199 / 0.204 ns
 
 Both resets are asynchronous and must stay low for at least 40 ns. In scan
 test, ``test_mode`` high makes the reset ports act directly on the
-flip-flops.
+flip-flops, and they are then timed as ports with recovery and removal
+checks against ``clk`` and ``reg_clk``.
 
 Scan
 ----
@@ -112,3 +135,74 @@ There are 8 chains. Chains 0 to 6 are clocked by ``clk`` and hold 1,052 or
 1,053 flip-flops each; chain 7 is clocked by ``reg_clk`` and holds 55.
 ``scan_en`` and ``test_mode`` must both be high for shift, at 25 MHz on
 both clocks. ``scan_out`` reads 0 in functional mode.
+
+Metal fill
+----------
+
+The block holds no metal fill, and sign-off's DRC does not check density,
+so the chip's fill must bring every layer into the kit's density range.
+The block's own drawn density, measured on the GDS of run r07 by
+``make metal-density`` (SRAM macros included, share of the die):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - block density
+     - outside the macros
+     - kit's global range
+   * - Metal1
+     - 28.1%
+     - 20.0%
+     - 35% to 60%
+   * - Metal2
+     - 20.8%
+     - 7.0%
+     - 35% to 60%
+   * - Metal3
+     - 23.0%
+     - 8.2%
+     - 35% to 60%
+   * - Metal4
+     - 24.1%
+     - 5.2%
+     - 35% to 60%
+   * - Metal5
+     - 9.7%
+     - 2.4%
+     - 35% to 60%
+   * - TopMetal1
+     - 5.8%
+     - 5.9%
+     - 25% to 70%
+   * - TopMetal2
+     - 0
+     - 0
+     - 25% to 70%
+
+Every layer is below its minimum, Metal5 by 25 points. The fill must
+keep off the block's routing and pins, and the 800 x 800 um window rule and
+the slit rule for wide metal were not measured.
+
+Views
+-----
+
+``make views`` writes the hand-off views of a routed database into
+``build/kpsd/views``: the GDS, the Verilog netlist, the LEF abstract, a
+Liberty timing model at each of the slow, typical and fast corners, each
+written in a session that holds its corner alone, SPEF at each corner, the
+SDC of each mode and the pin view ``kpsd_pins.txt``, which lists every pin
+in order along its edge with its layer and centre.
+
+Chip integration must check
+---------------------------
+
+- The chip's clock tree meets ``clk`` and ``reg_clk`` at the insertion
+  delays of the Liberty models, whose port timing is counted from the mean
+  arrival at the registers.
+- The TopMetal2 straps and TopVia2 crossings of the Supply section, and the
+  chip's own drop within 1%.
+- Metal fill of every layer over the block (Metal fill).
+- The resets' minimum width of 40 ns, and the scan ports held low in
+  functional mode.
+- The pins' positions against the chip's own routes to them.
