@@ -786,7 +786,9 @@ the pin up the spine to the middle of the channels and branches there to a
 tap at the height of each channel, with the same number of repeaters on
 every branch. Each register and clock gate on ``clk`` hangs on the tap of
 its channel, or of the nearest channel for those in the spine, and the tree
-builder works below the taps. No clock net then crosses a macro row. A net
+builder works below the taps. The registers of a clock gate that lie in
+another channel than the gate hang on a buffer of their own in the spine at
+that channel's height. No clock net then crosses a macro row. A net
 that did was routed round through the spine, at up to three times its
 length, because the macros block Metal1 to Metal4 and Metal5 runs east to
 west. Each macro clock pin has a leg of its own from the macro trunk, with

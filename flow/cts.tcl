@@ -107,15 +107,67 @@ dict for {channel sinks} $channel_sinks {
 }
 detailed_placement
 
-# register trees
-# Below the taps, below each clock gate and below the reg_clk root. The
-# tree builder's dummy loads would take leaves past the fanout limit.
-lappend clock_nets clknet_root_reg_clk
+# gated registers by channel
+# A clock gate's registers can lie in several channels. The tree builder
+# then clustered registers of two channels under one leaf, and the final
+# reroute took that net round through the spine (0.15 ns late in r07). The
+# registers of a gate that lie in another channel than the gate, west or
+# east of the spine, hang on a buffer of their own in the spine at that
+# channel's height, and the tree builder works below it.
+set spine_low [$west_box xMax]
+set spine_high [[[find_macro u_flag_delay] getBBox] xMin]
+proc region_of {term} {
+    global channel_middles spine_low spine_high
+    lassign [$term getAvgXY] found x y
+    set nearest ""
+    dict for {channel middle} $channel_middles {
+        if {$nearest eq "" || abs($y - $middle) < $distance} {
+            set nearest $channel
+            set distance [expr {abs($y - $middle)}]
+        }
+    }
+    if {$x > $spine_low && $x < $spine_high} {
+        return [list $nearest spine]
+    }
+    return [list $nearest side]
+}
+set gate_nets {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
-        lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
+    if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} {
+        continue
+    }
+    set gate_net [[$inst findITerm GCLK] getNet]
+    lappend gate_nets [$gate_net getName]
+    set gate_channel [lindex [region_of [$inst findITerm CLK]] 0]
+    set far {}
+    foreach term [net_loads $gate_net] {
+        lassign [region_of $term] channel place
+        if {$channel ne $gate_channel && $place eq "side"} {
+            dict lappend far $channel $term
+        }
+    }
+    dict for {channel terms} $far {
+        set name [fresh_name clkbuf_channel]
+        set buffer [odb::dbInst_create $block $tap_master $name]
+        set buffer_net [odb::dbNet_create $block clknet_channel_[string range $name 15 end]]
+        $buffer_net setSigType CLOCK
+        foreach term $terms {
+            $term disconnect
+            $term connect $buffer_net
+        }
+        [$buffer findITerm A] connect $gate_net
+        [$buffer findITerm X] connect $buffer_net
+        place_at $buffer [list $spine_x [dict get $channel_middles $channel]]
+        lappend gate_nets [$buffer_net getName]
     }
 }
+detailed_placement
+
+# register trees
+# Below the taps, below each clock gate and its channel buffers, and below
+# the reg_clk root. The tree builder's dummy loads would take leaves past
+# the fanout limit.
+lappend clock_nets clknet_root_reg_clk {*}$gate_nets
 clock_tree_synthesis -clk_nets [join $clock_nets] -sink_clustering_enable -sink_clustering_size $leaf_sinks \
     -macro_clustering_size $leaf_sinks -macro_clustering_max_diameter $gate_cluster_diameter \
     -distance_between_buffers $clock_buffer_distance \
