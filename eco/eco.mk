@@ -57,7 +57,7 @@ ECO_OUT ?= $(ECO_DIR)
 ECO_ENV = ECO_START=$(ECO_START) ECO_VIEWS=$(ECO_VIEWS) ECO_OUT=$(ECO_OUT) BUILD_DIR=$(ECO_OUT)
 ECO_TIME = /usr/bin/time -f "$(notdir $@) %e s %M kB" -a -o $(ECO_OUT)/logs/times.txt
 
-.PHONY: eco8 eco-final eco-gds eco-views check-eco
+.PHONY: eco8 eco-final eco-gds eco-views check-eco signoff-eco
 
 # As in the base flow, a stage reruns when the content of its inputs
 # changes, not their dates.
@@ -118,3 +118,19 @@ ECO_CHECK_DB ?= $(ECO_OUT)/6_final.odb
 check-eco: $(ECO_CHECK_DB) $(ECO_START)
 	@mkdir -p $(ECO_OUT)/logs
 	ECO_START=$(ECO_START) ECO_DB=$(ECO_CHECK_DB) $(OPENROAD) -log $(ECO_OUT)/logs/check_eco.log checks/check_eco.tcl
+
+# sign-off of the revision
+# Sign-off with the revision's configuration, then the project's own
+# checks on the revision: four-state simulation of the patched RTL, scan
+# shift on its netlist, TopMetal2, the ECO's cell count and frozen
+# objects, the floorplan targets, and the macro lead and the clock tree on
+# its final database with extracted wires. The logs go to build/eco/checks.
+ECO_CHECKS = CHECKS_DIR=$(ECO_OUT)/checks
+signoff-eco: $(ECO_OUT)/6_final.gds $(ECO_OUT)/views/kpsd.lef $(ECO_DIR)/1_synth.v eco-sources
+	signoff run signoff/kpsd.toml -D variant=eco --out build/signoff_eco $(SIGNOFF_FLAGS); verdict=$$?; \
+	$(MAKE) -k check-xprop check-scan check-tm2 check-eco check-floorplan $(ECO_CHECKS) \
+	    VERILOG_FILES="$(abspath $(ECO_VERILOG_FILES))" SCAN_NETLIST=$(ECO_OUT)/6_final.v \
+	    TM2_GDS=$(ECO_OUT)/6_final.gds CHECK_DB=$(ECO_OUT)/6_final.odb; checks=$$?; \
+	$(MAKE) check-lead $(ECO_CHECKS) LEAD_DB=$(ECO_OUT)/6_final.odb LEAD_SPEF='$(ECO_OUT)/views/kpsd_{corner}.spef'; lead=$$?; \
+	$(MAKE) check-clock $(ECO_CHECKS) CLOCK_DB=$(ECO_OUT)/6_final.odb CLOCK_SPEF='$(ECO_OUT)/views/kpsd_{corner}.spef'; clock=$$?; \
+	test $$verdict -eq 0 -a $$checks -eq 0 -a $$lead -eq 0 -a $$clock -eq 0
