@@ -5,87 +5,103 @@ conveyor ore-sizing camera. It takes one 8-bit pixel per clock at 120 MHz,
 thresholds it against a programmable belt level, runs 27 stages of 3x3 grey
 erosion and dilation to form six openings, sums the pattern spectrum of each
 belt segment, and labels 4-connected blobs in one pass, sending a two-beat
-record of area, height and size class for each closed blob. It is one flat
-block in IHP SG13G2 with 16 SRAM macros and about 32,500 logic cells.
+record of area, height and size class for each closed blob. Its
+8-connectivity revision, selected by a control bit, also joins blobs that
+touch at a corner. It is one flat block in IHP SG13G2 with 16 SRAM macros
+and about 32,500 logic cells.
 
-![routed layout](runs/route_r05.png)
+![routed layout](runs/route_r07.png)
 
-The picture is the routed design of run r05: sixteen SRAM macros in two
+The picture is the routed design of run r07: sixteen SRAM macros in two
 columns, the logic in the four channels between the macro rows and in the
-spine. Run r05 is the first `make signoff` from a clean checkout to GDS, and
-sign-off's verdict on it is SIGNOFF PASS (29 checks passed; lock, frozen,
-rebuilt, levels and record not applicable). The project's own macro clock
-lead check still fails, at one macro pin by 10 ps on the final database and
-at four pins on the clock-tree database, so the block is not yet ready for
-hand-off.
+spine. Run r07 is a `make signoff` from a clean checkout at commit fb4102b,
+with the locked limits judged. It is not signed off: sign-off failed on the
+shift-mode removal check of `rst_n`, one SRAM output 3.5% over its
+capacitance limit and an error of the project's clock check in a fault
+run, each fixed in a later commit, and the clock tree misses its budget at
+the slow corner (see Status). No run has yet passed with those fixes.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 8.333 ns | +0.054 ns setup slack at the slow corner (sign-off, extracted wires); +2.672 typical, +3.448 fast | r05 |
-| hold at slow and fast corners, 50 ps uncertainty | no negative slack | +0.135 ns slow, +0.064 ns typical, +0.014 ns fast (sign-off) | r05 |
-| register port clock, 600 ps setup uncertainty | 20 ns | met (sign-off slack passes in both modes) | r05 |
-| modes | functional and scan shift | both timed by sign-off at slow, typical and fast corners; all pass | r05 |
-| labeler decision loop slack after routing | at least 1.5 ns | +4.383 ns (flow report, extracted wires) | r05 |
-| macro clock lead | 1.0 to 1.4 ns slow, 0.45 ns fast | 1.079 to 1.410 ns slow (1 pin, 2 pairs over) and 0.481 ns or more fast on the final database; 0.966 to 1.315 ns slow (4 pins under) on the clock-tree database | r05 |
-| clock pin slew, typical corner | at most 150 ps | met (sign-off clocks check) | r05 |
+| core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 8.333 ns | +0.052 ns setup slack at the slow corner (sign-off, extracted wires); +2.681 typical, +3.462 fast | r07 |
+| hold at slow and fast corners, 50 ps uncertainty | no negative slack | functional mode +0.127 ns slow, +0.080 typical, +0.035 fast; shift mode -0.001 slow, -0.037 typical, -0.063 fast (removal of `rst_n`, fixed in 740feb5) | r07 |
+| register port clock, 600 ps setup uncertainty | 20 ns | met (sign-off slack passes in both modes) | r07 |
+| modes | functional and scan shift | both timed by sign-off at slow, typical and fast corners | r07 |
+| labeler decision loop slack after routing | at least 1.5 ns | +4.128 ns (flow report, extracted wires) | r07 |
+| macro clock lead | 1.0 to 1.4 ns slow, 0.45 ns fast | 1.147 to 1.394 ns slow and 0.497 ns or more fast on the final database; 1.143 to 1.365 ns and 0.484 ns on the clock-tree database | r07 |
+| clock tree budget (specification) | skew 0.30 ns, insertion 4.3 ns slow and 2.3 ns fast | slow 4.072 to 4.453 ns, skew 0.380 ns (fails); fast 1.745 to 1.943 ns, skew 0.198 ns | r07 |
+| clock pin slew, typical corner | at most 150 ps | 117 ps | r07 |
 | throughput | a line every 1,040 cycles or fewer | 1,024 cycles (`bench_line_cycles`) | bench |
-| outline | at most 1.6:1 at 56% starting utilization | 1.445:1 at 56.00%: core 1904.64 x 2751.84 um, die 1915.20 x 2766.96 um (5.30 mm2) | r05 |
-| size | about 29,000 cells, 16 macros | 32,521 logic cells at synthesis, 16 macros; 48,302 cells and 61.9% of the core with macros after routing | r05 |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5 used, nothing above | r05 |
-| TopMetal2 | none | 0 shapes (`check-tm2` on the flow's GDS) | r05 |
-| static IR drop | at most 3% per rail (block share 2%) | 0.135% worst static drop (1.62 mV); 161.0 mW in the bench workload, 105.8 mW of it in the macros | r05 |
-| DRC and LVS | clean | clean (sign-off; metal density not checked, see below) | r05 |
+| outline | at most 1.6:1 at 56% starting utilization | 1.445:1 at 56.00%: core 1904.64 x 2751.84 um, die 1915.20 x 2766.96 um (5,299,282 um2, goal 5,300,000) | r07 |
+| size | about 29,000 cells, 16 macros | 32,519 logic cells at synthesis, 16 macros; 51,417 cells and 62.8% of the core with macros after routing | r07 |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5 used, nothing above | r07 |
+| TopMetal2 | none | 0 shapes (`check-tm2` on the flow's GDS) | r07 |
+| static IR drop | at most 3% per rail (block share 2%) | 0.224% worst static drop (2.68 mV); 170.5 mW in the bench workload, 105.8 mW of it in the macros and 41.7 mW in the clock | r07 |
+| DRC and LVS | clean | clean (sign-off; metal density not checked) | r07 |
 | RTL coverage | 90% lines and branches | 100% lines, 99.6% branches | CI |
 | mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | CI |
 
-The figures come from run r05 (`runs/r05_first_full_signoff.rst`): the
-flow of commit d8a2a8e and sign-off at commit 90ef3f1, on the RTL of commit
-6b53822. Each miss stands in `signoff/pending` with its figure. Sign-off's
-timing is the flat timing of the block, since the design is one level.
+The figures come from run r07 (`runs/r07_clock_trunk.rst`), the flow and
+sign-off of commit fb4102b on the RTL of commit 6b53822. Each miss stands
+in `signoff/pending` with its figure. Sign-off's timing is the flat timing
+of the block, since the design is one level.
+
+The 8-connectivity revision was tried on r07's routed database
+(`runs/r07_eco_trial.rst`): 42 cells added and none moved of the 300
+allowed, equivalence with the resynthesised patched RTL, the RTL comparison
+and the frozen check of outline, pins, placement and clock tree passed,
+setup +0.033 ns, and 1.742 ns left on the labeler loop.
 
 ## RTL freeze
 
 The RTL is frozen at its state of commit 6b53822 (`rtl/` has not changed
-since). From here on an RTL change needs a reason from a report, a review
-or a failing test. Run r05 closed timing without RTL changes; the
-per-channel copies of the event registers that r03's long event nets
-suggested were not needed.
+since). The 8-connectivity revision is a patch in `eco/` that make applies
+to a copy. The base netlist freeze, the start of the revision's layout, is
+not declared yet: it waits for a run that passes sign-off and every own
+check.
 
 ## Status
 
 Closed:
 - specification, interface, integration notes and design review table
-  (`doc/`)
+  (`doc/`), including the 8-connectivity revision's section, its review
+  and the clock tree budget
 - cycle-accurate reference model (`model/`), full RTL at `CLASSES` = 6
   (`rtl/`), and the self-checking testbench with ten runs, which passes on
   the RTL against the model in every cycle
-- the flow from synthesis to GDS and views, with scan, the clock tree and
-  its macro branch, routing on Metal1 to Metal5, antenna repair, fill
+- the 8-connectivity revision's RTL, model and testbench as patches in
+  `eco/`: twelve runs cover both modes and pass on the patched RTL, with
+  100% of lines and 99.6% of branches covered and 29 of 30 and 19 of 20
+  mutants caught
+- the flow from synthesis to GDS and views, with scan, the written pin
+  order, the clock tree with its register trunk, per-pin macro legs and
+  leaf-by-leaf balancing, routing on Metal1 to Metal5, antenna repair, fill
   without decap cells, and a scripted ECO round on the routed database
-- `make signoff` from a clean checkout (r05): sign-off's design, size,
-  structure, placement, antenna, bench, grid, parasitics, electrical, slack,
-  corners, crossings, equivalence, macros, coverage, constraint, clocks,
-  exceptions, SDC, gate simulation, power, routing, mutants, RTL, IR drop,
-  LVS, DRC, goals and faults checks pass: SIGNOFF PASS, figures in
-  `runs/signoff.csv`
-- the project's floorplan, four-state, scan shift and TopMetal2 checks pass
-  on the r05 databases, and sign-off plants a fault for each of the last
-  three
+- the 8-connectivity ECO as a scripted stage on the routed database, with
+  its own check of cells added and moved and of the frozen objects
+- the project's floorplan, four-state, scan shift, TopMetal2 and macro lead
+  checks pass on r07's databases, and sign-off plants a fault for each of
+  the last four and for the clock check
 - RTL freeze
 
 Open:
-- the macro clock lead (`check-lead`): 1.410 ns at the record store's port
-  A on the final database, 10 ps over the window, and under 1.0 ns at four
-  pins on the clock-tree database with the check's nominal wire estimates
-  (`signoff/pending`); its planted fault is left out of sign-off until the
-  check passes on undamaged databases
-- metal density: sign-off's DRC notes that density was not checked; the
-  block has no metal fill, which is left to the chip
+- sign-off of a run with the fixes of 740feb5, 58e88cb and 4ca97be; until
+  then the block is not signed off
+- the clock tree budget at the slow corner (`check-clock`, listed in
+  `signoff/pending`): on r07's final database two registers of one gate
+  tree, clustered across a macro row, set 0.380 ns of skew and 4.453 ns of
+  insertion delay; the other registers span 4.072 to 4.302 ns. Commit
+  4ca97be keeps every gated register in its own channel
+- the base netlist freeze, then the 8-connectivity revision on the frozen
+  database with its own sign-off, the committed views of both revisions and
+  release 1.0
+- metal density: the block has no fill and sign-off's DRC does not check
+  density; every layer is below the kit's minimum and is left to the chip's
+  fill (integration notes)
 - two mutants that survive; both change only values that no port can see
   (E1's row above the image, and a capture enable that the reset holds)
-- the 8-connectivity revision
 
 ## Tools and commands
 
@@ -100,7 +116,9 @@ Icarus Verilog, KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 | `make route` and `make final` | clock tree, global and detailed routing, the final database, GDS and views |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/kpsd.toml` and the project's own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
-| `make check-xprop`, `check-scan`, `check-lead`, `check-tm2` | the project's own checks (`checks/README.rst`) |
+| `make signoff-eco` | the 8-connectivity revision on the base's final database, its views, sign-off with `-D variant=eco` and the own checks on it |
+| `make check-xprop`, `check-scan`, `check-lead`, `check-clock`, `check-tm2`, `check-eco` | the project's own checks (`checks/README.rst`) |
+| `make metal-density` | the drawn density of each metal in the GDS |
 
 A stage reruns when the content of its inputs changes. `build/` holds every
 result and is not committed.
@@ -113,6 +131,9 @@ result and is not committed.
 | `rtl/` | the RTL, one module per file |
 | `model/` | the reference model |
 | `tb/` | the testbench |
-| `flow/` | constraints, ORFS settings and the project's Tcl stages |
-| `signoff/` | sign-off configuration and the locked limits |
+| `flow/` | constraints, ORFS settings, the pin order and the project's Tcl stages |
+| `eco/` | the 8-connectivity revision: patches of the RTL, model and testbench, and its make rules |
+| `checks/` | the project's own checks |
+| `tests/cases/` | the project's own test inputs (planted faults) |
+| `signoff/` | sign-off configuration, per revision, and the locked limits |
 | `runs/` | run table, run records and layout pictures |
