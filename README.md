@@ -111,7 +111,7 @@ Icarus Verilog, KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants checks, the flow through placement, the floorplan and scan check, and `signoff --early` on the placed database |
+| `make ci` | the test command: lock, design, bench, coverage and mutants checks of the base and of the 8-connectivity revision, the flow through placement, the floorplan and scan check, and `signoff --early` on the placed database |
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/kpsd/` |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 | `make route` and `make final` | clock tree, global and detailed routing, the final database, GDS and views |
