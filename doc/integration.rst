@@ -206,3 +206,16 @@ Chip integration must check
 - The resets' minimum width of 40 ns, and the scan ports held low in
   functional mode.
 - The pins' positions against the chip's own routes to them.
+
+8-connectivity revision
+-----------------------
+
+The revision keeps the base revision's outline, pins, pin order, macros,
+placement and clock tree, so its pin view is the base's, and it differs at
+the ports only in ``CONTROL`` bit 0
+(``CONNECT8``, reset 0), which selects 8-connected labelling row by row as
+the interface specification states. Its seven new flip-flops join chains
+of ``clk``: in the trial on r07's database chains 2 and 5 grew to 1,059
+and 1,054 flip-flops, and the others kept their lengths (``check-scan`` on
+the revision's netlist). Its clock arrivals, views and chain lengths are
+given here once it is built on the frozen base database.
