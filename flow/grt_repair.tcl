@@ -24,17 +24,6 @@ repair_design -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
-# scan shift
-# In scan test the reset ports act directly on the flip-flops, and the shift
-# constraints time them as ports with their removal checks, which the
-# functional constraints leave out. Those checks are repaired with the shift
-# constraints read over the functional ones, which are then read again.
-read_sdc flow/constraints/kpsd_shift.sdc
-repair_timing -hold -hold_margin $hold_margin
-read_sdc flow/constraints/kpsd_func.sdc
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-set_false_path -setup -from [get_ports {scan_en test_mode}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/congestion_repair.rpt
@@ -48,7 +37,6 @@ detailed_placement
 global_route -end_incremental
 check_placement
 estimate_parasitics -global_routing
-write_db $::env(BUILD_DIR)/6_grt.odb
 
 # report against the global routes
 set stage grt
@@ -57,3 +45,17 @@ source flow/timing_summary.tcl
 
 # picture
 gui::show "source flow/grt_picture.tcl" false
+
+# scan shift
+# In scan test the reset ports act directly on the flip-flops, and the shift
+# constraints time them as ports with their removal checks, which the
+# functional constraints leave out. Those checks are repaired with the shift
+# constraints read over the functional ones. Port delays that the shift
+# constraints set stay in the session, so this comes after the report.
+read_sdc flow/constraints/kpsd_shift.sdc
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement
+write_db $::env(BUILD_DIR)/6_grt.odb
