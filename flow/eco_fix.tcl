@@ -82,7 +82,7 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 set_max_transition $max_data_slew [current_design]
-repair_design -cap_margin $cap_margin
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
@@ -93,6 +93,21 @@ repair_timing -hold -hold_margin $hold_margin
 # constraints read over the functional ones, which are then read again.
 read_sdc flow/constraints/kpsd_shift.sdc
 repair_timing -hold -hold_margin $hold_margin
+
+# The repair left the removal checks of the reset synchronizer's own
+# flip-flops, whose reset comes straight from the pin through the test
+# bypass (RSZ-0064 in run r09). A delay cell ahead of each such reset pin
+# mends them; the reset is asynchronous in functional mode, where the
+# crossing bound of 8 ns leaves room for it.
+set removal_cell [lindex [get_lib_cells */$removal_delay_cell] 0]
+foreach path [find_timing_paths -path_delay min -group_path_count 20 -slack_max $hold_margin] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ni {RESET_B SET_B}} {
+        continue
+    }
+    set name [fresh_name removal_delay]
+    insert_buffer -buffer_cell $removal_cell -load_pins $pin -buffer_name $name -net_name ${name}_net
+}
 read_sdc flow/constraints/kpsd_func.sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]

@@ -101,11 +101,15 @@ set macro_delay_cells {
 # The kit allows 2.5 ns of slew, which long nets across the channels reach
 # with little cost at placement and much after routing, so the repairs hold
 # data nets to less.
-# Extraction after the last reroute read a macro output 3.5% over its
-# capacitance limit where the estimates had met it (run r07), so the
-# repairs keep 10% from the limits.
-set cap_margin 10
+# Extraction after the last reroute read a flag-delay macro output 3.5%
+# over its capacitance limit in run r07 and 13% over in run r09, where the
+# estimates had met it, and a macro read-enable 4% over its slew limit in
+# r09, so the repairs keep 20% from the capacitance limits and 10% from
+# the slew limits.
+set cap_margin 20
+set slew_margin 10
 set setup_margin 0.05
+set removal_delay_cell sg13g2_dlygate4sd3_1
 set hold_margin 0.05
 set max_data_slew 0.75
 
