@@ -83,7 +83,7 @@ unset_case_analysis [get_ports test_mode]
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 set_max_transition $max_data_slew [current_design]
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $reroute_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # scan shift

@@ -109,6 +109,9 @@ set macro_delay_cells {
 set cap_margin 20
 set slew_margin 10
 set setup_margin 0.05
+# The round on the routed database reroutes every net after its repair,
+# which took 54 ps from the labeler's waiting-vector paths in run r09.
+set reroute_setup_margin 0.1
 set removal_delay_cell sg13g2_dlygate4sd3_1
 set hold_margin 0.05
 set max_data_slew 0.75
