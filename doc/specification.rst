@@ -965,7 +965,10 @@ All budgets are at the slow corner (1.08 V, 125 C) with 5% OCV.
      - the lesser clock period less margin
 
 The flow's timing repair aims at 0.05 ns of setup slack and 0.05 ns of hold
-slack at both corners, after the clock tree, after global routing and in
-the round on the routed database, where it reads the extracted wires. The
-margin covers the change from the round's extraction to the final one and
-the reroute of the nets that the round touches.
+slack at both corners after the clock tree and after global routing, and at
+0.1 ns of setup slack and 0.05 ns of hold slack in the round on the routed
+database, where it reads the extracted wires. The round reroutes every
+net after its repair, which moved the labeler's worst paths by 54 ps in
+run r09, and the margin covers that change. Capacitance and slew are
+repaired to 20% and 10% inside their limits, because the macro pins'
+nets came out of the last reroute up to 13% over the estimates.
