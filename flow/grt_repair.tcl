@@ -20,7 +20,7 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 estimate_parasitics -global_routing
 
 # repair against the global routes
-repair_design -cap_margin $cap_margin
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
