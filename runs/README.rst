@@ -82,3 +82,21 @@ decided something are beside this table.
      - 0
      - clean (sign-off DRC)
      - 941,793
+   * - r08
+     - 58e88cb
+     - placement, stopped for r09
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not reached
+   * - `r09 <r09_gate_channels.rst>`_
+     - 4ca97be
+     - sign-off: FAIL (setup -0.004, shift removal, two macro pins' capacitance and slew)
+     - -0.004
+     - -0.00
+     - +0.192 (slow), +0.023 (fast); shift removal -0.086 (fast)
+     - 0
+     - clean (sign-off DRC)
+     - 943,804
