@@ -18,7 +18,7 @@ placed by the floorplan: each edge is one run of pins, centred on channel B
 (west and east) or on the spine (north and south), one pin on every fourth
 routing track (1.68 um on Metal3, 1.92 um on Metal2), with 16 tracks between
 interfaces. Buses run in bit order from the lower coordinate. The positions
-below are pin centres along the edge, from the pin view of run r06
+below are pin centres along the edge, from the pin view of run r09
 (``kpsd_pins.txt`` among the views).
 
 .. list-table::
@@ -104,7 +104,7 @@ timing is stated against the mean clock arrival at the port registers, so
 the chip's budget uses the insertion delay in the Liberty model.
 
 Clock arrival at the registers, from the clock pin, measured by
-``check-clock`` on the final database of run r07 with its extracted
+``check-clock`` on the final database of run r09 with its extracted
 wires (minimum, mean and maximum):
 
 .. list-table::
@@ -115,12 +115,12 @@ wires (minimum, mean and maximum):
      - typical
      - fast
    * - ``clk``
-     - 4.072 / 4.160 / 4.453 ns
-     - 2.572 / 2.636 / 2.833 ns
-     - 1.745 / 1.802 / 1.943 ns
+     - 3.618 / 3.692 / 3.935 ns
+     - 2.271 / 2.336 / 2.486 ns
+     - 1.527 / 1.601 / 1.702 ns
    * - ``reg_clk``
-     - 0.465 / 0.470 / 0.474 ns
-     - 0.291 / 0.296 / 0.300 ns
+     - 0.465 / 0.469 / 0.473 ns
+     - 0.291 / 0.295 / 0.300 ns
      - 0.194 / 0.199 / 0.204 ns
 
 Both resets are asynchronous and must stay low for at least 40 ns. In scan
@@ -141,7 +141,7 @@ Metal fill
 
 The block holds no metal fill, and sign-off's DRC does not check density,
 so the chip's fill must bring every layer into the kit's density range.
-The block's own drawn density, measured on the GDS of run r07 by
+The block's own drawn density, measured on the GDS of run r09 by
 ``make metal-density`` (SRAM macros included, share of the die):
 
 .. list-table::
@@ -152,7 +152,7 @@ The block's own drawn density, measured on the GDS of run r07 by
      - outside the macros
      - kit's global range
    * - Metal1
-     - 28.1%
+     - 28.2%
      - 20.0%
      - 35% to 60%
    * - Metal2

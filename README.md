@@ -10,49 +10,50 @@ record of area, height and size class for each closed blob. Its
 touch at a corner. It is one flat block in IHP SG13G2 with 16 SRAM macros
 and about 32,500 logic cells.
 
-![routed layout](runs/route_r07.png)
+![routed layout](runs/route_r09.png)
 
-The picture is the routed design of run r07: sixteen SRAM macros in two
+The picture is the routed design of run r09: sixteen SRAM macros in two
 columns, the logic in the four channels between the macro rows and in the
-spine. Run r07 is a `make signoff` from a clean checkout at commit fb4102b,
-with the locked limits judged. It is not signed off: sign-off failed on the
-shift-mode removal check of `rst_n`, one SRAM output 3.5% over its
-capacitance limit and an error of the project's clock check in a fault
-run, each fixed in a later commit, and the clock tree misses its budget at
-the slow corner (see Status). No run has yet passed with those fixes.
+spine. Run r09 is a `make signoff` from a clean checkout at commit 4ca97be,
+with the locked limits judged. It is not signed off: sign-off failed on
+4 ps of setup at the slow corner, the shift-mode removal check of the reset
+synchronizer, and two SRAM pins over their capacitance and slew limits,
+and two of the project's checks miss by a few picoseconds (see Status).
+The fixes committed after it have not yet run through a full flow.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 8.333 ns | +0.052 ns setup slack at the slow corner (sign-off, extracted wires); +2.681 typical, +3.462 fast | r07 |
-| hold at slow and fast corners, 50 ps uncertainty | no negative slack | functional mode +0.127 ns slow, +0.080 typical, +0.035 fast; shift mode -0.001 slow, -0.037 typical, -0.063 fast (removal of `rst_n`, fixed in 740feb5) | r07 |
-| register port clock, 600 ps setup uncertainty | 20 ns | met (sign-off slack passes in both modes) | r07 |
-| modes | functional and scan shift | both timed by sign-off at slow, typical and fast corners | r07 |
-| labeler decision loop slack after routing | at least 1.5 ns | +4.128 ns (flow report, extracted wires) | r07 |
-| macro clock lead | 1.0 to 1.4 ns slow, 0.45 ns fast | 1.147 to 1.394 ns slow and 0.497 ns or more fast on the final database; 1.143 to 1.365 ns and 0.484 ns on the clock-tree database | r07 |
-| clock tree budget (specification) | skew 0.30 ns, insertion 4.3 ns slow and 2.3 ns fast | slow 4.072 to 4.453 ns, skew 0.380 ns (fails); fast 1.745 to 1.943 ns, skew 0.198 ns | r07 |
-| clock pin slew, typical corner | at most 150 ps | 117 ps | r07 |
+| core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 8.333 ns | -0.004 ns setup slack at the slow corner, one endpoint (sign-off, extracted wires); +2.581 typical, +3.409 fast | r09 |
+| hold at slow and fast corners, 50 ps uncertainty | no negative slack | functional mode +0.192 ns slow, +0.089 typical, +0.023 fast; shift mode -0.054 slow, -0.069 typical, -0.086 fast (removal at the reset synchronizer) | r09 |
+| register port clock, 600 ps setup uncertainty | 20 ns | met (sign-off slack passes in both modes) | r09 |
+| modes | functional and scan shift | both timed by sign-off at slow, typical and fast corners | r09 |
+| labeler decision loop slack after routing | at least 1.5 ns | +4.113 ns (flow report, extracted wires) | r09 |
+| macro clock lead | 1.0 to 1.4 ns slow, 0.45 ns fast | 1.130 to 1.402 ns slow (1 pin 2 ps over) and 0.486 ns or more fast on the final database; 1.051 to 1.357 ns and 0.454 ns on the clock-tree database | r09 |
+| clock tree budget (specification) | skew 0.30 ns, insertion 4.3 ns slow and 2.3 ns fast | slow 3.618 to 3.935 ns, skew 0.317 ns (skew fails); fast 1.527 to 1.702 ns, skew 0.175 ns | r09 |
+| SRAM pin limits | the kit's | A_DOUT[13] of the flag-delay macro 72.57 fF (64 allowed); A_REN of one D6 macro 0.621 ns slew (0.595 allowed) | r09 |
+| clock pin slew, typical corner | at most 150 ps | 56 ps | r09 |
 | throughput | a line every 1,040 cycles or fewer | 1,024 cycles (`bench_line_cycles`) | bench |
-| outline | at most 1.6:1 at 56% starting utilization | 1.445:1 at 56.00%: core 1904.64 x 2751.84 um, die 1915.20 x 2766.96 um (5,299,282 um2, goal 5,300,000) | r07 |
-| size | about 29,000 cells, 16 macros | 32,519 logic cells at synthesis, 16 macros; 51,417 cells and 62.8% of the core with macros after routing | r07 |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5 used, nothing above | r07 |
-| TopMetal2 | none | 0 shapes (`check-tm2` on the flow's GDS) | r07 |
-| static IR drop | at most 3% per rail (block share 2%) | 0.224% worst static drop (2.68 mV); 170.5 mW in the bench workload, 105.8 mW of it in the macros and 41.7 mW in the clock | r07 |
-| DRC and LVS | clean | clean (sign-off; metal density not checked) | r07 |
-| RTL coverage | 90% lines and branches | 100% lines, 99.6% branches | CI |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | CI |
+| outline | at most 1.6:1 at 56% starting utilization | 1.445:1 at 56.00%: core 1904.64 x 2751.84 um, die 1915.20 x 2766.96 um (5,299,282 um2, goal 5,300,000) | r09 |
+| size | about 29,000 cells, 16 macros | 32,519 logic cells at synthesis, 16 macros; 51,433 cells and 62.8% of the core with macros after routing | r09 |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5 used, nothing above | r09 |
+| TopMetal2 | none | 0 shapes (`check-tm2` on the flow's GDS) | r09 |
+| static IR drop | at most 3% per rail (block share 2%) | 0.126% worst static drop (1.51 mV); 171.2 mW in the bench workload, 105.8 mW of it in the macros and 42.3 mW in the clock | r09 |
+| DRC and LVS | clean | clean (sign-off; metal density not checked) | r09 |
+| RTL coverage | 90% lines and branches | 100% lines, 99.6% branches (both revisions) | CI |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 (both revisions) | CI |
 
-The figures come from run r07 (`runs/r07_clock_trunk.rst`), the flow and
-sign-off of commit fb4102b on the RTL of commit 6b53822. Each miss stands
-in `signoff/pending` with its figure. Sign-off's timing is the flat timing
-of the block, since the design is one level.
+The figures come from run r09 (`runs/r09_gate_channels.rst`), the flow and
+sign-off of commit 4ca97be on the RTL of commit 6b53822. Each miss of the
+project's own checks stands in `signoff/pending` with its figure. Sign-off's
+timing is the flat timing of the block, since the design is one level.
 
-The 8-connectivity revision was tried on r07's routed database
-(`runs/r07_eco_trial.rst`): 42 cells added and none moved of the 300
-allowed, equivalence with the resynthesised patched RTL, the RTL comparison
-and the frozen check of outline, pins, placement and clock tree passed,
-setup +0.033 ns, and 1.742 ns left on the labeler loop.
+The 8-connectivity revision was tried on the routed database of the
+earlier run r07 (`runs/r07_eco_trial.rst`): 42 cells added and none moved
+of the 300 allowed, equivalence with the resynthesised patched RTL, the RTL
+comparison and the frozen check of outline, pins, placement and clock tree
+passed, setup +0.033 ns, and 1.742 ns left on the labeler loop.
 
 ## RTL freeze
 
@@ -81,27 +82,37 @@ Closed:
   without decap cells, and a scripted ECO round on the routed database
 - the 8-connectivity ECO as a scripted stage on the routed database, with
   its own check of cells added and moved and of the frozen objects
-- the project's floorplan, four-state, scan shift, TopMetal2 and macro lead
-  checks pass on r07's databases, and sign-off plants a fault for each of
-  the last four and for the clock check
+- the project's floorplan, four-state, scan shift and TopMetal2 checks pass
+  on r09's databases, the macro lead and the clock tree on its clock-tree
+  database, and sign-off plants a fault for each of the last four and for
+  the clock check (all five caught in r09)
 - RTL freeze
 
 Open:
-- sign-off of a run with the fixes of 740feb5, 58e88cb and 4ca97be; until
-  then the block is not signed off
-- the clock tree budget at the slow corner (`check-clock`, listed in
-  `signoff/pending`): on r07's final database two registers of one gate
-  tree, clustered across a macro row, set 0.380 ns of skew and 4.453 ns of
-  insertion delay; the other registers span 4.072 to 4.302 ns. Commit
-  4ca97be keeps every gated register in its own channel
+- sign-off: r09 misses setup by 4 ps (the labeler's waiting vector, after
+  the round on the routed database reroutes every net), the shift-mode
+  removal check of the reset synchronizer's two flip-flops, and one SRAM
+  output's capacitance and one SRAM input's slew. Commits 0ade7d7 to
+  2fb2860 repair setup to 0.1 ns in that round, mend the removal checks
+  with delay cells and keep 20% and 10% from capacitance and slew limits;
+  they have not yet run through a full flow, so the block is not signed off
+- the clock tree budget at the slow corner (`check-clock`): skew 0.317 ns
+  against 0.30 ns on r09's final database, where the insertion delay is
+  within budget; the round's balancing leaves groups above its target and
+  the full reroute moves arrivals by up to 40 ps
+- the macro clock lead (`check-lead`): 1.402 ns at one SRAM pin on r09's
+  final database, 2 ps over the window, for the same reason
 - the base netlist freeze, then the 8-connectivity revision on the frozen
-  database with its own sign-off, the committed views of both revisions and
-  release 1.0
+  database with its own sign-off (`make signoff-eco`), the committed views
+  of both revisions and release 1.0
 - metal density: the block has no fill and sign-off's DRC does not check
   density; every layer is below the kit's minimum and is left to the chip's
   fill (integration notes)
-- two mutants that survive; both change only values that no port can see
-  (E1's row above the image, and a capture enable that the reset holds)
+- two mutants that survive in both revisions; both change only values that
+  no port can see (E1's row above the image, and a capture enable that the
+  reset holds)
+- the clock tree's power rose from 32.4 mW in r05 to 42.3 mW with the pad
+  buffers of the leaf-by-leaf balancing
 
 ## Tools and commands
 
