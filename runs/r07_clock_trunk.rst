@@ -2,7 +2,7 @@ r07: clock trunk, per-pin macro legs and the written pin order
 ==============================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone at commit fb4102b,
-with ``../shared`` beside it and an empty build folder, from synthesis to
+where sign-off judges the lock, with an empty build folder, from synthesis to
 the views, then ``signoff run`` in full and the project's own checks. No
 commit was pulled during the run. A first clone at commit 7fb67bd (trial
 r06) was stopped in detailed routing once its global-route figures were

@@ -2,7 +2,7 @@ r09: gated registers kept in their channel
 ==========================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone at commit 4ca97be,
-with ``../shared`` beside it and an empty build folder. Against r07 it has
+where sign-off judges the lock, with an empty build folder. Against r07 it has
 three changes: a clock gate's registers that lie in another channel than
 the gate hang on a buffer in the spine at their channel's height, the
 repairs keep 10% from capacitance limits and run a hold repair with the
