@@ -355,61 +355,59 @@ proc latest_arrival {terms} {
 # Pad buffers ahead of each group, towards a target: the latest arrival of
 # all groups unless one is given. Each pass adds only whole pads that keep
 # a group's latest register below the target, so that no register
-# overtakes it. A pad's delay depends on what it drives, so a group takes
-# it from its own last pass; one that has no pads yet takes the median of
-# the others, and the first pass assumes a long one. A group whose latest
-# register hardly moved would read a tiny step and take dozens of pads at
-# once, so a step is taken as at least a quarter of the nominal pad and a
-# pass adds at most three pads to a group. The scripts before and
-# after bring placement and parasitics up to date around each pass's edits,
-# and after runs once first for the edits that formed the groups. The
-# target is returned.
+# overtakes it. A group's step is the longest delay, input to output, of
+# the pads that it has; one with no pad yet takes the longest of all pads
+# so far, and the first pass the nominal pad delay. The group's own shift
+# is not used: a pad takes less load from the net ahead than the buffer
+# that it feeds, so siblings that take pads in the same pass speed the
+# group up, and a shift read that way was small enough in run r09 to give
+# one gate tree three more pads at once and 176 ps over the target. A pass
+# adds at most three pads to a group. The scripts before and after bring
+# placement and parasitics up to date around each pass's edits, and after
+# runs once first for the edits that formed the groups. The target is
+# returned.
+proc pad_delay_of {cell} {
+    set name [$cell getName]
+    expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}
+}
+
 proc balance_groups {name groups master pad_delay before after {target {}}} {
-    set least_step [expr {$pad_delay / 4}]
     set most_pads 3
-    set steps [lmap {term sinks} $groups {set pad_delay}]
-    set previous {}
+    set pads [lmap {term sinks} $groups {list}]
     uplevel #0 $after
     for {set pass 0} {$pass < 8} {incr pass} {
         set latests {}
         foreach {term sinks} $groups {
             lappend latests [latest_arrival $sinks]
         }
-        if {$pass == 0} {
-            if {$target eq ""} {
-                set target [tcl::mathfunc::max {*}$latests]
-            }
-        } else {
-            set measured {}
-            foreach latest $latests {old count} $previous {
-                if {$count > 0} {
-                    lappend measured [expr {max($least_step, ($latest - $old) / $count)}]
-                }
-            }
-            if {[llength $measured]} {
-                set median [lindex [lsort -real $measured] [expr {[llength $measured] / 2}]]
-            } else {
-                set median $pad_delay
-            }
-            set steps [lmap latest $latests {old count} $previous step $steps {
-                expr {$count > 0 ? max($least_step, ($latest - $old) / $count) : min($step, $median)}
-            }]
+        if {$pass == 0 && $target eq ""} {
+            set target [tcl::mathfunc::max {*}$latests]
         }
+        set longest {}
+        set steps {}
+        foreach cells $pads {
+            set delays [lmap cell $cells {pad_delay_of $cell}]
+            lappend longest {*}$delays
+            lappend steps [expr {[llength $delays] ? [tcl::mathfunc::max {*}$delays] : 0.0}]
+        }
+        set default [expr {[llength $longest] ? [tcl::mathfunc::max {*}$longest] : $pad_delay}]
+        set steps [lmap step $steps {expr {$step > 0.0 ? $step : $default}}]
         set counts [lmap latest $latests step $steps {expr {min($most_pads, max(0, int(($target - $latest) / $step)))}}]
-        set pads [tcl::mathop::+ 0 {*}$counts]
-        puts [format "%s skew pass %d: %d groups, latest arrivals %.3f to %.3f ns, target %.3f ns, %d pad buffers" $name $pass \
-            [expr {[llength $groups] / 2}] [tcl::mathfunc::min {*}$latests] [tcl::mathfunc::max {*}$latests] $target $pads]
-        if {$pads == 0} {
+        set total [tcl::mathop::+ 0 {*}$counts]
+        puts [format "%s skew pass %d: %d groups, latest arrivals %.3f to %.3f ns, target %.3f ns, pad delay up to %.3f ns, %d pad buffers" $name $pass \
+            [expr {[llength $groups] / 2}] [tcl::mathfunc::min {*}$latests] [tcl::mathfunc::max {*}$latests] $target $default $total]
+        if {$total == 0} {
             break
         }
         uplevel #0 $before
-        set previous {}
-        foreach {term sinks} $groups latest $latests count $counts {
+        set added {}
+        foreach {term sinks} $groups count $counts cells $pads {
             for {set index 0} {$index < $count} {incr index} {
-                insert_delay $term $master [fresh_name clkpad]
+                lappend cells [insert_delay $term $master [fresh_name clkpad]]
             }
-            lappend previous $latest $count
+            lappend added $cells
         }
+        set pads $added
         uplevel #0 $after
     }
     return $target
@@ -498,8 +496,10 @@ proc resize_delay {cell cells step} {
 
 # Delay cells ahead of each leg buffer, chosen for the largest least margin
 # to the window. In each pass every leg weighs its choices by their nominal
-# delays: no change, a new cell of each size, or the nearest of its cells
-# that has a smaller size taken a size down. A leg whose margin is below the
+# delays: no change, a new cell of each size, or any of its cells taken a
+# size down or up. Resizing steps by 0.10 to 0.30 ns; with only the nearest
+# cell taken down, a leg of the record store was left 10 ps above the fast
+# floor where a step of 0.10 ns would have left 50 ps. A leg whose margin is below the
 # guard takes the best choice if that gains more than a tenth of the guard.
 # A leg that leaves its window, with leads too short, so that less delay
 # would gain, and no cell left to shorten, has the register tree delayed
@@ -528,18 +528,22 @@ proc tune_legs {legs related window cells register_root before after} {
             foreach name $names delay $delays {
                 set margin [leg_margin $leads $window $delay]
                 if {$margin > $best_margin} {
-                    set best [list insert $name]
+                    set best [list insert $name {}]
                     set best_margin $margin
                 }
             }
             foreach cell [leg_delays $leg] {
                 set index [lsearch -exact $names [[$cell getMaster] getName]]
-                if {$index >= 0 && $index < [llength $names] - 1} {
-                    set delay [expr {[lindex $delays [expr {$index + 1}]] - [lindex $delays $index]}]
-                    if {[leg_margin $leads $window $delay] > $best_margin} {
-                        set best [list shorten $cell]
+                foreach step {1 -1} {
+                    set other [expr {$index + $step}]
+                    if {$index < 0 || $other < 0 || $other >= [llength $names]} {
+                        continue
                     }
-                    break
+                    set margin [leg_margin $leads $window [expr {[lindex $delays $other] - [lindex $delays $index]}]]
+                    if {$margin > $best_margin} {
+                        set best [list resize $cell $step]
+                        set best_margin $margin
+                    }
                 }
             }
             if {[llength $best]} {
@@ -549,7 +553,7 @@ proc tune_legs {legs related window cells register_root before after} {
             }
         }
         puts [format "macro legs pass %d: least margin %.3f ns, %d steps%s" $pass [tcl::mathfunc::min {*}$worst] \
-            [expr {[llength $steps] / 3}] [expr {$stuck && ![llength $steps] ? ", register tree delayed" : ""}]]
+            [expr {[llength $steps] / 4}] [expr {$stuck && ![llength $steps] ? ", register tree delayed" : ""}]]
         if {![llength $steps] && !$stuck} {
             break
         }
@@ -557,11 +561,11 @@ proc tune_legs {legs related window cells register_root before after} {
         if {![llength $steps]} {
             insert_delay $register_root [[ord::get_db] findMaster [lindex $cells end-1 0]] [fresh_name clkdly_registers]
         }
-        foreach {leg action what} $steps {
+        foreach {leg action what step} $steps {
             if {$action eq "insert"} {
                 insert_delay [$leg findITerm A] [[ord::get_db] findMaster $what] [fresh_name "[$leg getName]_delay"]
             } else {
-                resize_delay $what $cells 1
+                resize_delay $what $cells $step
             }
         }
         uplevel #0 $after
