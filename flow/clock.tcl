@@ -356,13 +356,17 @@ proc latest_arrival {terms} {
 # all groups unless one is given. Each pass adds only whole pads that keep
 # a group's latest register below the target, so that no register
 # overtakes it. A group's step is the longest delay, input to output, of
-# the pads that it has; one with no pad yet takes the longest of all pads
+# the pads that it has; one with no pad yet takes the median of all pads
 # so far, and the first pass the nominal pad delay. The group's own shift
 # is not used: a pad takes less load from the net ahead than the buffer
 # that it feeds, so siblings that take pads in the same pass speed the
 # group up, and a shift read that way was small enough in run r09 to give
 # one gate tree three more pads at once and 176 ps over the target. A pass
-# adds at most three pads to a group. The scripts before and after bring
+# adds at most three pads to a group. A pad that legalization set far from
+# its buffer has a long step, and a group behind it stayed 0.25 ns below
+# the target in the clock-tree stage; reach lets a group take a pad that
+# would pass the target by up to that fraction of its step, in the stages
+# that balance the tree again later. The scripts before and after bring
 # placement and parasitics up to date around each pass's edits, and after
 # runs once first for the edits that formed the groups. The target is
 # returned.
@@ -371,7 +375,7 @@ proc pad_delay_of {cell} {
     expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}
 }
 
-proc balance_groups {name groups master pad_delay before after {target {}}} {
+proc balance_groups {name groups master pad_delay before after {target {}} {reach 0.0}} {
     set most_pads 3
     set pads [lmap {term sinks} $groups {list}]
     uplevel #0 $after
@@ -390,11 +394,11 @@ proc balance_groups {name groups master pad_delay before after {target {}}} {
             lappend longest {*}$delays
             lappend steps [expr {[llength $delays] ? [tcl::mathfunc::max {*}$delays] : 0.0}]
         }
-        set default [expr {[llength $longest] ? [tcl::mathfunc::max {*}$longest] : $pad_delay}]
+        set default [expr {[llength $longest] ? [lindex [lsort -real $longest] [expr {[llength $longest] / 2}]] : $pad_delay}]
         set steps [lmap step $steps {expr {$step > 0.0 ? $step : $default}}]
-        set counts [lmap latest $latests step $steps {expr {min($most_pads, max(0, int(($target - $latest) / $step)))}}]
+        set counts [lmap latest $latests step $steps {expr {min($most_pads, max(0, int(($target - $latest) / $step + $reach)))}}]
         set total [tcl::mathop::+ 0 {*}$counts]
-        puts [format "%s skew pass %d: %d groups, latest arrivals %.3f to %.3f ns, target %.3f ns, pad delay up to %.3f ns, %d pad buffers" $name $pass \
+        puts [format "%s skew pass %d: %d groups, latest arrivals %.3f to %.3f ns, target %.3f ns, median pad delay %.3f ns, %d pad buffers" $name $pass \
             [expr {[llength $groups] / 2}] [tcl::mathfunc::min {*}$latests] [tcl::mathfunc::max {*}$latests] $target $default $total]
         if {$total == 0} {
             break
@@ -496,19 +500,19 @@ proc resize_delay {cell cells step} {
 
 # Delay cells ahead of each leg buffer, chosen for the largest least margin
 # to the window. In each pass every leg weighs its choices by their nominal
-# delays: no change, a new cell of each size, or any of its cells taken a
-# size down or up. Resizing steps by 0.10 to 0.30 ns; with only the nearest
-# cell taken down, a leg of the record store was left 10 ps above the fast
-# floor where a step of 0.10 ns would have left 50 ps. A leg whose margin is below the
+# delays: no change, a new cell of each size, or the nearest of its cells
+# that has a smaller size taken a size down; with resize set, any of its
+# cells taken a size down or up. A leg whose margin is below the
 # guard takes the best choice if that gains more than a tenth of the guard.
 # A leg that leaves its window, with leads too short, so that less delay
 # would gain, and no cell left to shorten, has the register tree delayed
-# behind its root, once no leg has a step. That delay moves every leg, so
+# behind its root, once no leg has a step; with no register root given,
+# it is left as it is. That delay moves every leg, so
 # it waits for a real miss: with a leg merely inside its guard, it made
 # the legs take a cell each every third pass. Cells are resized rather than
 # removed, because the timer can keep stale parasitics on a net that takes
 # the place of a deleted one.
-proc tune_legs {legs related window cells register_root before after} {
+proc tune_legs {legs related window cells register_root before after {resize 0}} {
     set guard [lindex $window end]
     set names [lmap entry $cells {lindex $entry 0}]
     set delays [lmap entry $cells {lindex $entry 1}]
@@ -534,6 +538,16 @@ proc tune_legs {legs related window cells register_root before after} {
             }
             foreach cell [leg_delays $leg] {
                 set index [lsearch -exact $names [[$cell getMaster] getName]]
+                if {!$resize} {
+                    if {$index >= 0 && $index < [llength $names] - 1} {
+                        set delay [expr {[lindex $delays [expr {$index + 1}]] - [lindex $delays $index]}]
+                        if {[leg_margin $leads $window $delay] > $best_margin} {
+                            set best [list resize $cell 1]
+                        }
+                        break
+                    }
+                    continue
+                }
                 foreach step {1 -1} {
                     set other [expr {$index + $step}]
                     if {$index < 0 || $other < 0 || $other >= [llength $names]} {
@@ -548,7 +562,7 @@ proc tune_legs {legs related window cells register_root before after} {
             }
             if {[llength $best]} {
                 lappend steps $leg {*}$best
-            } elseif {$now < 0 && [leg_margin $leads $window -$guard] > $best_margin} {
+            } elseif {$register_root ne "" && $now < 0 && [leg_margin $leads $window -$guard] > $best_margin} {
                 set stuck 1
             }
         }

@@ -263,8 +263,8 @@ unset_timing_derate
 set pad [[ord::get_db] findMaster $clock_pad_buffer]
 set after {detailed_placement; estimate_parasitics -placement}
 foreach port {clk reg_clk} {
-    set target [balance_groups $port [register_groups $port gates] $pad $clock_pad_delay {} $after]
-    balance_groups $port [register_groups $port leaves] $pad $clock_pad_delay {} $after $target
+    set target [balance_groups $port [register_groups $port gates] $pad $clock_pad_delay {} $after {} $clock_pad_reach]
+    balance_groups $port [register_groups $port leaves] $pad $clock_pad_delay {} $after $target $clock_pad_reach
 }
 detailed_placement
 

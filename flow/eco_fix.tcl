@@ -52,13 +52,11 @@ set macro_clock_pins {}
 foreach leg $legs {
     lappend macro_clock_pins {*}[net_loads [[$leg findITerm X] getNet]]
 }
-foreach term [net_loads [$block findNet clknet_root_clk]] {
-    if {![string match clkbuf_macro_* [[$term getInst] getName]]} {
-        set register_root $term
-    }
-}
+# Here the legs are set with the finer steps and the wider guard of the
+# round (flow/settings.tcl), and the register tree is never delayed as a
+# whole, since that would move every leg after its last measure.
 set related [macro_related $macro_clock_pins]
-tune_legs $legs $related $macro_window $macro_delay_cells $register_root {} {}
+tune_legs $legs $related $reroute_macro_window $reroute_delay_cells {} {} {} 1
 set report [open $::env(BUILD_DIR)/reports/eco_clock.txt w]
 foreach leg $legs {
     puts $report [format "macro leg %s: lead %.3f to %.3f ns slow, %.3f to %.3f ns fast" [$leg getName] {*}[leg_leads $leg $related]]

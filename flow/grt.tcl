@@ -59,9 +59,9 @@ unset_timing_derate
 set pad [[ord::get_db] findMaster $clock_pad_buffer]
 foreach port {clk reg_clk} {
     eval $before
-    set target [balance_groups $port [register_groups $port gates] $pad $clock_pad_delay $before $after]
+    set target [balance_groups $port [register_groups $port gates] $pad $clock_pad_delay $before $after {} $clock_pad_reach]
     eval $before
-    balance_groups $port [register_groups $port leaves] $pad $clock_pad_delay $before $after $target
+    balance_groups $port [register_groups $port leaves] $pad $clock_pad_delay $before $after $target $clock_pad_reach
 }
 set legs [macro_legs]
 set macro_clock_pins {}

@@ -78,6 +78,10 @@ set gate_cluster_diameter 300.0
 set clock_slew_limit 0.09
 set clock_pad_buffer sg13g2_buf_4
 set clock_pad_delay 0.2
+# the fraction of a pad's step by which a group may pass its target in the
+# clock-tree and global-route stages; the round on the routed database,
+# which balances last, keeps every group below it
+set clock_pad_reach 0.25
 
 # macro clock lead, slow corner window and fast corner floor
 # A leg's delay moves its fast corner leads by about 0.42 of what it moves
@@ -86,17 +90,27 @@ set clock_pad_delay 0.2
 set macro_lead {1.0 1.4}
 set macro_lead_fast 0.45
 set macro_lead_ratio 0.42
-# A leg is set again while it keeps less than this to the window.
-set macro_lead_guard 0.05
+set macro_lead_guard 0.03
 set macro_window [list {*}$macro_lead $macro_lead_fast $macro_lead_ratio $macro_lead_guard]
 set macro_repeat_step 200.0
 # delay cells for the macro legs, with their delay at the slow corner
-# Each delay is the cell's own, input to output, measured in place in a leg
-# of run r09's routed database with extracted wires. The values used before
-# (0.70, 0.40, 0.30 and 0.12 ns) made the step from sd1 to buf_2 look like
-# 0.18 ns where it is 0.10, and a leg that it would have set 50 ps inside
-# its window was left 10 ps inside.
+# These figures steer the legs' first setting in the clock-tree and
+# global-route stages, which run r09 passed with them.
 set macro_delay_cells {
+    {sg13g2_dlygate4sd3_1 0.70}
+    {sg13g2_dlygate4sd2_1 0.40}
+    {sg13g2_dlygate4sd1_1 0.30}
+    {sg13g2_buf_2 0.12}
+}
+# The round on the routed database sets the legs last before its reroute,
+# which moved a lead by up to 38 ps in run r09, so it keeps a wider guard
+# and steps by the cells' own delays, input to output, measured in place in
+# a leg of r09's routed database with extracted wires. With the figures
+# above, the step from sd1 to buf_2 looked like 0.18 ns where it is 0.10,
+# and a leg that it would have set 50 ps inside its window was left 10 ps
+# inside.
+set reroute_macro_window [list {*}$macro_lead $macro_lead_fast $macro_lead_ratio 0.05]
+set reroute_delay_cells {
     {sg13g2_dlygate4sd3_1 0.56}
     {sg13g2_dlygate4sd2_1 0.28}
     {sg13g2_dlygate4sd1_1 0.20}
