@@ -159,6 +159,18 @@ $(VIEW_DIR)/kpsd.lef: $(BUILD_DIR)/inputs/views.sha256
 	cp $(BUILD_DIR)/6_final.v $(VIEW_DIR)/kpsd.v
 	cp $(BUILD_DIR)/6_final.gds $(VIEW_DIR)/kpsd.gds
 
+# committed hand-off views
+# The small views of both revisions are kept in views/, copied from one
+# run's build by make copy-views; sign-off's rebuilt check compares them
+# with the views that each later run builds. Nothing is built here: a view
+# that is missing stops the copy.
+COMMITTED_VIEWS = kpsd.lef kpsd_slow.lib kpsd_typ.lib kpsd_fast.lib kpsd_func.sdc kpsd_shift.sdc kpsd_pins.txt
+.PHONY: copy-views
+copy-views:
+	mkdir -p views/base views/eco
+	cp $(addprefix $(VIEW_DIR)/,$(COMMITTED_VIEWS)) views/base/
+	cp $(addprefix build/eco/views/,$(COMMITTED_VIEWS)) views/eco/
+
 # sign-off of the whole flow, from synthesis to the views
 # The project's own checks follow: the floorplan targets on the placed
 # database, four-state simulation, scan shift on the final netlist, no

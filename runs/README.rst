@@ -100,3 +100,21 @@ decided something are beside this table.
      - 0
      - clean (sign-off DRC)
      - 943,804
+   * - `r10 <r10_repair_margins.rst>`_
+     - a494ae3
+     - sign-off: PASS; own checks: check-clock fails at the slow corner of the final database (skew 0.328 ns)
+     - +0.239
+     - 0.00
+     - +0.194 (slow), +0.023 (fast); shift +0.023 (fast)
+     - 0
+     - clean (sign-off DRC)
+     - 943,546
+   * - r11 (in `r10 <r10_repair_margins.rst>`_)
+     - 262fac5
+     - global route, stopped on congestion (GRT-0116)
+     - not reached
+     - not reached
+     - not reached
+     - overflow
+     - not routed
+     - not reached
