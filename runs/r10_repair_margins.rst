@@ -9,6 +9,8 @@ margins of 20% from capacitance and 10% from slew limits, setup repaired
 to 0.1 ns in the round on the routed database, and the shift repair after
 the global-route report.
 
+.. image:: route_r10.png
+
 Sign-off
 --------
 
