@@ -104,5 +104,19 @@ tried on r09's routed database and dropped:
   nets whose wires hold an extended point (SRAM pins and block ports)
   taken up too, 426,269 violations after the first pass.
 
-A partial reroute of this routed design is therefore left to the
-8-connectivity stage, whose few nets lie away from the macros.
+The 8-connectivity stage, whose reroute takes only the nets that it
+touches, was tried on r10's final database (``make eco8`` with
+``ECO_START``, ``ECO_VIEWS`` and ``ECO_OUT`` naming r10's build and a
+folder of its own, at commit 22b98ff). From its ``eco8.txt`` and
+``eco8_repaired_func.txt``::
+
+    cells added 40, moved 0, of 300
+    nets rerouted 70
+    router violations 0
+    antenna violations 0
+    slow setup: WNS 0.239 ns, TNS 0.000 ns, 0 failing endpoints
+    fast hold: WNS 0.050 ns, TNS 0.000 ns, 0 failing endpoints
+
+Its 70 nets lie away from the SRAM pins, and the router's first pass left
+1,765 violations that its later passes cleared. The stage took 26 minutes.
+Sign-off was not run on this trial: r10 is not the frozen base.
