@@ -117,6 +117,6 @@ folder of its own, at commit 22b98ff). From its ``eco8.txt`` and
     slow setup: WNS 0.239 ns, TNS 0.000 ns, 0 failing endpoints
     fast hold: WNS 0.050 ns, TNS 0.000 ns, 0 failing endpoints
 
-Its 70 nets lie away from the SRAM pins, and the router's first pass left
+The router's first pass left
 1,765 violations that its later passes cleared. The stage took 26 minutes.
 Sign-off was not run on this trial: r10 is not the frozen base.
