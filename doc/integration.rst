@@ -18,8 +18,8 @@ placed by the floorplan: each edge is one run of pins, centred on channel B
 (west and east) or on the spine (north and south), one pin on every fourth
 routing track (1.68 um on Metal3, 1.92 um on Metal2), with 16 tracks between
 interfaces. Buses run in bit order from the lower coordinate. The positions
-below are pin centres along the edge, from the pin view of run r09
-(``kpsd_pins.txt`` among the views).
+below are pin centres along the edge, from the pin view of run r12, the
+frozen base (``kpsd_pins.txt`` among the views; r09's was the same).
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +104,7 @@ timing is stated against the mean clock arrival at the port registers, so
 the chip's budget uses the insertion delay in the Liberty model.
 
 Clock arrival at the registers, from the clock pin, measured by
-``check-clock`` on the final database of run r09 with its extracted
+``check-clock`` on the final database of run r12 with its extracted
 wires (minimum, mean and maximum):
 
 .. list-table::
@@ -115,13 +115,13 @@ wires (minimum, mean and maximum):
      - typical
      - fast
    * - ``clk``
-     - 3.618 / 3.692 / 3.935 ns
-     - 2.271 / 2.336 / 2.486 ns
-     - 1.527 / 1.601 / 1.702 ns
+     - 3.563 / 3.643 / 3.793 ns
+     - 2.244 / 2.311 / 2.436 ns
+     - 1.517 / 1.588 / 1.687 ns
    * - ``reg_clk``
-     - 0.465 / 0.469 / 0.473 ns
-     - 0.291 / 0.295 / 0.300 ns
-     - 0.194 / 0.199 / 0.204 ns
+     - 0.462 / 0.467 / 0.471 ns
+     - 0.289 / 0.294 / 0.299 ns
+     - 0.193 / 0.198 / 0.203 ns
 
 Both resets are asynchronous and must stay low for at least 40 ns. In scan
 test, ``test_mode`` high makes the reset ports act directly on the
@@ -141,7 +141,7 @@ Metal fill
 
 The block holds no metal fill, and sign-off's DRC does not check density,
 so the chip's fill must bring every layer into the kit's density range.
-The block's own drawn density, measured on the GDS of run r09 by
+The block's own drawn density, measured on the GDS of run r12 by
 ``make metal-density`` (SRAM macros included, share of the die):
 
 .. list-table::
@@ -152,8 +152,8 @@ The block's own drawn density, measured on the GDS of run r09 by
      - outside the macros
      - kit's global range
    * - Metal1
-     - 28.2%
-     - 20.0%
+     - 28.1%
+     - 19.9%
      - 35% to 60%
    * - Metal2
      - 20.8%
@@ -161,11 +161,11 @@ The block's own drawn density, measured on the GDS of run r09 by
      - 35% to 60%
    * - Metal3
      - 23.0%
-     - 8.2%
+     - 8.3%
      - 35% to 60%
    * - Metal4
      - 24.1%
-     - 5.2%
+     - 5.1%
      - 35% to 60%
    * - Metal5
      - 9.7%

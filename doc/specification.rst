@@ -969,6 +969,8 @@ slack at both corners after the clock tree and after global routing, and at
 0.1 ns of setup slack and 0.05 ns of hold slack in the round on the routed
 database, where it reads the extracted wires. The round reroutes every
 net after its repair, which moved the labeler's worst paths by 54 ps in
-run r09, and the margin covers that change. Capacitance and slew are
+run r09 and its north-label path by 84 ps in run r12, which kept
++0.016 ns; the margin has covered the change in both, with little to
+spare. Capacitance and slew are
 repaired to 20% and 10% inside their limits, because the macro pins'
 nets came out of the last reroute up to 13% over the estimates.

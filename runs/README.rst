@@ -118,3 +118,12 @@ decided something are beside this table.
      - overflow
      - not routed
      - not reached
+   * - `r12 <r12_base_freeze.rst>`_
+     - 01302c1
+     - sign-off: PASS; every own check passes; the base netlist freeze
+     - +0.016
+     - 0.00
+     - +0.166 (slow), +0.033 (fast); shift +0.033 (fast)
+     - 0
+     - clean (sign-off DRC)
+     - 932,961

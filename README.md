@@ -10,58 +10,64 @@ record of area, height and size class for each closed blob. Its
 touch at a corner. It is one flat block in IHP SG13G2 with 16 SRAM macros
 and about 32,500 logic cells.
 
-![routed layout](runs/route_r09.png)
+![routed layout](runs/route_r12.png)
 
-The picture is the routed design of run r09: sixteen SRAM macros in two
+The picture is the routed design of run r12: sixteen SRAM macros in two
 columns, the logic in the four channels between the macro rows and in the
-spine. Run r09 is a `make signoff` from a clean checkout at commit 4ca97be,
-with the locked limits judged. It is not signed off: sign-off failed on
-4 ps of setup at the slow corner, the shift-mode removal check of the reset
-synchronizer, and two SRAM pins over their capacitance and slew limits,
-and two of the project's checks miss by a few picoseconds (see Status).
-The fixes committed after it have not yet run through a full flow.
+spine. Run r12 is a `make signoff` from a clean checkout at commit
+01302c1, with the locked limits judged. It passed sign-off (`SIGNOFF PASS`,
+30 checks) and every one of the project's own checks, and its final
+database is the base netlist freeze (below).
 
 ## Targets and results
 
+Base revision, run r12 (`runs/r12_base_freeze.rst`), unless the run column
+says otherwise.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 8.333 ns | -0.004 ns setup slack at the slow corner, one endpoint (sign-off, extracted wires); +2.581 typical, +3.409 fast | r09 |
-| hold at slow and fast corners, 50 ps uncertainty | no negative slack | functional mode +0.192 ns slow, +0.089 typical, +0.023 fast; shift mode -0.054 slow, -0.069 typical, -0.086 fast (removal at the reset synchronizer) | r09 |
-| register port clock, 600 ps setup uncertainty | 20 ns | met (sign-off slack passes in both modes) | r09 |
-| modes | functional and scan shift | both timed by sign-off at slow, typical and fast corners | r09 |
-| labeler decision loop slack after routing | at least 1.5 ns | +4.113 ns (flow report, extracted wires) | r09 |
-| macro clock lead | 1.0 to 1.4 ns slow, 0.45 ns fast | 1.130 to 1.402 ns slow (1 pin 2 ps over) and 0.486 ns or more fast on the final database; 1.051 to 1.357 ns and 0.454 ns on the clock-tree database | r09 |
-| clock tree budget (specification) | skew 0.30 ns, insertion 4.3 ns slow and 2.3 ns fast | slow 3.618 to 3.935 ns, skew 0.317 ns (skew fails); fast 1.527 to 1.702 ns, skew 0.175 ns | r09 |
-| SRAM pin limits | the kit's | A_DOUT[13] of the flag-delay macro 72.57 fF (64 allowed); A_REN of one D6 macro 0.621 ns slew (0.595 allowed) | r09 |
-| clock pin slew, typical corner | at most 150 ps | 56 ps | r09 |
+| core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 8.333 ns | +0.016 ns setup slack at the slow corner (sign-off, extracted wires); +2.719 typical, +3.488 fast | r12 |
+| hold at slow and fast corners, 50 ps uncertainty | no negative slack | functional mode +0.166 ns slow, +0.087 typical, +0.033 fast; shift mode +0.167, +0.087, +0.033 | r12 |
+| register port clock, 600 ps setup uncertainty | 20 ns | met (sign-off slack passes in both modes) | r12 |
+| modes | functional and scan shift | both timed by sign-off at slow, typical and fast corners | r12 |
+| labeler decision loop slack after routing | at least 1.5 ns | +4.333 ns (flow report, extracted wires) | r12 |
+| macro clock lead | 1.0 to 1.4 ns slow, 0.45 ns fast | 1.152 to 1.395 ns slow and 0.499 ns or more fast on the final database; 1.059 to 1.369 ns and 0.454 ns on the clock-tree database | r12 |
+| clock tree budget (specification) | skew 0.30 ns, insertion 4.3 ns slow and 2.3 ns fast | final database: slow 3.563 to 3.793 ns, skew 0.231 ns; fast 1.517 to 1.687 ns, skew 0.170 ns; reg_clk skew 0.010 ns | r12 |
+| SRAM pin limits | the kit's | met (sign-off electrical, 19 of 19) | r12 |
+| clock pin slew, typical corner | at most 150 ps | 54 ps | r12 |
 | throughput | a line every 1,040 cycles or fewer | 1,024 cycles (`bench_line_cycles`) | bench |
-| outline | at most 1.6:1 at 56% starting utilization | 1.445:1 at 56.00%: core 1904.64 x 2751.84 um, die 1915.20 x 2766.96 um (5,299,282 um2, goal 5,300,000) | r09 |
-| size | about 29,000 cells, 16 macros | 32,519 logic cells at synthesis, 16 macros; 51,433 cells and 62.8% of the core with macros after routing | r09 |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5 used, nothing above | r09 |
-| TopMetal2 | none | 0 shapes (`check-tm2` on the flow's GDS) | r09 |
-| static IR drop | at most 3% per rail (block share 2%) | 0.126% worst static drop (1.51 mV); 171.2 mW in the bench workload, 105.8 mW of it in the macros and 42.3 mW in the clock | r09 |
-| DRC and LVS | clean | clean (sign-off; metal density not checked) | r09 |
+| outline | at most 1.6:1 at 56% starting utilization | 1.445:1 at 56.00%: core 1904.64 x 2751.84 um, die 1915.20 x 2766.96 um (5,299,282 um2, goal 5,300,000) | r12 |
+| size | about 29,000 cells, 16 macros | 32,519 logic cells at synthesis, 16 macros; 50,645 cells and 62.6% of the core with macros after routing | r12 |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5 used, nothing above | r12 |
+| TopMetal2 | none | 0 shapes (`check-tm2` on the flow's GDS) | r12 |
+| static IR drop | at most 3% per rail (block share 2%) | 0.121% worst static drop (1.45 mV); 168.2 mW in the bench workload, 105.8 mW of it in the macros and 39.4 mW in the clock | r12 |
+| DRC and LVS | clean | clean (sign-off; metal density not checked) | r12 |
 | RTL coverage | 90% lines and branches | 100% lines, 99.6% branches (both revisions) | CI |
 | mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 (both revisions) | CI |
 
-The figures come from run r09 (`runs/r09_gate_channels.rst`), the flow and
-sign-off of commit 4ca97be on the RTL of commit 6b53822. Each miss of the
-project's own checks stands in `signoff/pending` with its figure. Sign-off's
-timing is the flat timing of the block, since the design is one level.
+The figures come from run r12, the flow and sign-off of commit 01302c1 on
+the RTL of commit 6b53822. Sign-off's timing is the flat timing of the
+block, since the design is one level. `signoff/pending` is empty.
 
-The 8-connectivity revision was tried on the routed database of the
-earlier run r07 (`runs/r07_eco_trial.rst`): 42 cells added and none moved
-of the 300 allowed, equivalence with the resynthesised patched RTL, the RTL
-comparison and the frozen check of outline, pins, placement and clock tree
-passed, setup +0.033 ns, and 1.742 ns left on the labeler loop.
+The 8-connectivity revision on the frozen base is being built and signed
+off; its figures stand in its run record once it has run. Its stage was
+tried on the routed databases of runs r07 (`runs/r07_eco_trial.rst`) and
+r10 (`runs/r10_repair_margins.rst`): 40 to 42 cells added and none moved
+of the 300 allowed, router clean, setup +0.239 ns after its repair on r10.
 
-## RTL freeze
+## RTL freeze and base netlist freeze
 
 The RTL is frozen at its state of commit 6b53822 (`rtl/` has not changed
 since). The 8-connectivity revision is a patch in `eco/` that make applies
-to a copy. The base netlist freeze, the start of the revision's layout, is
-not declared yet: it waits for a run that passes sign-off and every own
-check.
+to a copy.
+
+The base netlist freeze is declared on run r12 at commit 01302c1: its
+final database (`build/kpsd/6_final.odb`) and netlist
+(`build/kpsd/6_final.v`), rebuilt exactly by `make signoff` at that commit
+with the flow's fixed thread counts, are the start of the 8-connectivity
+revision. From here on a change to the base layout needs a reason from a
+report, a review or a failing test, and the flow scripts that build the
+base revision are changed only for such a reason.
 
 ## Status
 
@@ -80,38 +86,34 @@ Closed:
   order, the clock tree with its register trunk, per-pin macro legs and
   leaf-by-leaf balancing, routing on Metal1 to Metal5, antenna repair, fill
   without decap cells, and a scripted ECO round on the routed database
+- the base revision's sign-off: r12 passes sign-off and every own check
+  (floorplan, four-state, scan shift, TopMetal2, macro lead and clock tree
+  on both databases), and sign-off plants a fault for each of the last
+  four and for the clock check (all five caught)
 - the 8-connectivity ECO as a scripted stage on the routed database, with
   its own check of cells added and moved and of the frozen objects
-- the project's floorplan, four-state, scan shift and TopMetal2 checks pass
-  on r09's databases, the macro lead and the clock tree on its clock-tree
-  database, and sign-off plants a fault for each of the last four and for
-  the clock check (all five caught in r09)
-- RTL freeze
+- RTL freeze and base netlist freeze
 
 Open:
-- sign-off: r09 misses setup by 4 ps (the labeler's waiting vector, after
-  the round on the routed database reroutes every net), the shift-mode
-  removal check of the reset synchronizer's two flip-flops, and one SRAM
-  output's capacitance and one SRAM input's slew. Commits 0ade7d7 to
-  2fb2860 repair setup to 0.1 ns in that round, mend the removal checks
-  with delay cells and keep 20% and 10% from capacitance and slew limits;
-  they have not yet run through a full flow, so the block is not signed off
-- the clock tree budget at the slow corner (`check-clock`): skew 0.317 ns
-  against 0.30 ns on r09's final database, where the insertion delay is
-  within budget; the round's balancing leaves groups above its target and
-  the full reroute moves arrivals by up to 40 ps
-- the macro clock lead (`check-lead`): 1.402 ns at one SRAM pin on r09's
-  final database, 2 ps over the window, for the same reason
-- the base netlist freeze, then the 8-connectivity revision on the frozen
-  database with its own sign-off (`make signoff-eco`), the committed views
-  of both revisions and release 1.0
+- the 8-connectivity revision on the frozen base with its own sign-off
+  (`make signoff-eco`), the committed views of both revisions under
+  sign-off's rebuilt check, the release notes and release 1.0
+- setup at the slow corner keeps only +0.016 ns at one endpoint (the
+  labeler's north label, loaded from the flag delay's odd-line flag through
+  repair buffers); the round on the routed database repairs to 0.1 ns and
+  its full reroute takes up to 85 ps back
+- the round's full reroute moves clock arrivals and leads by up to about
+  40 ps; keeping the clock wires through it failed in the router (r10's
+  record), so the round leaves margin instead
+- the legs' tuner in the round can toggle one delay cell between two
+  sizes until its pass limit (r12); the result stays within its guard
 - metal density: the block has no fill and sign-off's DRC does not check
   density; every layer is below the kit's minimum and is left to the chip's
   fill (integration notes)
 - two mutants that survive in both revisions; both change only values that
   no port can see (E1's row above the image, and a capture enable that the
   reset holds)
-- the clock tree's power rose from 32.4 mW in r05 to 42.3 mW with the pad
+- the clock tree's power rose from 32.4 mW in r05 to 39.4 mW with the pad
   buffers of the leaf-by-leaf balancing
 
 ## Tools and commands
