@@ -515,6 +515,12 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 set_max_transition $max_data_slew [current_design]
+# Slew and capacitance first, with the base revision's margins: on r12's
+# frozen database the control read gate stood 470 um from the address
+# decode that it taps, the decode's nor4_1 then drove 98 fF at a 2.55 ns
+# slew, which the setup repair left at +0.168 ns on its estimate, and the
+# routed wire took the register read path to -0.151 ns.
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -max_passes 20
 set room [expr {$cell_limit - $diode_reserve - [llength [$block getInsts]] + [dict size $before]}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent [expr {100.0 * $room / [llength [$block getInsts]]}]
