@@ -35,3 +35,21 @@ needs = ["build/kpsd/5_cts.odb"]
 build = "openroad -no_init -exit tests/cases/clock_fault.tcl"
 command = "make -o build/kpsd/5_cts.odb check-clock"
 says = "FAIL check-clock"
+
+# committed hand-off views of the base revision (make copy-views), equal to
+# the ones that each run builds
+[[rebuilt]]
+committed = "views/base/kpsd.lef"
+built = "build/kpsd/views/kpsd.lef"
+
+[[rebuilt]]
+committed = "views/base/kpsd_*.lib"
+built = "build/kpsd/views/kpsd_*.lib"
+
+[[rebuilt]]
+committed = "views/base/kpsd_*.sdc"
+built = "build/kpsd/views/kpsd_*.sdc"
+
+[[rebuilt]]
+committed = "views/base/kpsd_pins.txt"
+built = "build/kpsd/views/kpsd_pins.txt"
