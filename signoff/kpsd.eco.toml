@@ -6,11 +6,14 @@ odb = "build/eco/6_final.odb"
 gds = "build/eco/6_final.gds"
 
 # The revision is a script on the base revision's final database, which
-# keeps its outline, pins, macros, placement and clock tree. New flip-flops
-# join existing leaves, so their clock pins are the tree's only new sinks.
+# keeps its outline, pins, macros and clock tree. New flip-flops join
+# existing leaves, so their clock pins are the tree's only new sinks. Cells
+# that the repair resizes may move when they are legalized, which the
+# requirements allow within 300 cells added or moved (the goal below), so
+# placement is not kept; check-eco confirms that no macro moved.
 [frozen]
 start = "build/kpsd/6_final.odb"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+keep = ["pins", "pin_order", "outline", "clock_tree"]
 except = ["u_labeler.connect_mode*", "u_labeler.north_before_*", "u_labeler.update_pixel*", "u_record_store.second_pixel*", "u_record_store.third_pixel*", "u_regs.connect8*"]
 reason = "the 8-connectivity change is made on the routed base database; its seven new flip-flops join existing clock leaves"
 
