@@ -59,10 +59,12 @@ $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/inputs/place.sha256
 	$(TIME) $(OPENROAD) -log $(BUILD_DIR)/logs/4_place.log flow/place.tcl
 
 # The placed design against the floorplan and scan targets. CHECK_DB names
-# another database, such as a scratch copy.
+# another database, such as a scratch copy, and SCAN_ADDED the flip-flops
+# that a revision splices into the chains after the base revision.
 CHECK_DB ?= $(BUILD_DIR)/4_place.odb
+SCAN_ADDED ?= 0
 check-floorplan: $(CHECK_DB) $(BUILD_DIR)/2_floorplan.odb
-	CHECK_DB=$(CHECK_DB) $(OPENROAD) -log $(BUILD_DIR)/logs/check_floorplan.log flow/check_floorplan.tcl
+	CHECK_DB=$(CHECK_DB) SCAN_ADDED=$(SCAN_ADDED) $(OPENROAD) -log $(BUILD_DIR)/logs/check_floorplan.log flow/check_floorplan.tcl
 
 # trial global route of the placed design
 congestion: $(BUILD_DIR)/4_place.odb

@@ -856,7 +856,10 @@ Scan and clock gating
 Every stage, labeler register group and accumulator has a
 ``kpsd_clock_gate`` (the kit's sg13g2_slgcp_1) whose test enable is
 ``scan_en``. Every flip-flop is scanned. There are 8 chains: 0 to 6 on
-``clk`` and balanced, 7 on ``reg_clk``. No chain mixes clocks or ends on a
+``clk`` and balanced, 7 on ``reg_clk``. Chains 0 to 6 differ by at most one
+flip-flop in the base revision. The 8-connectivity revision splices each of
+its seven new flip-flops into the nearest chain, so there they differ by at
+most eight. No chain mixes clocks or ends on a
 synchronizer's first stage, and chains are stitched by placement. The scan
 ports are declared in the RTL, with ``scan_out`` tied low until scan
 insertion.

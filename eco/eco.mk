@@ -134,11 +134,13 @@ signoff-eco: $(ECO_OUT)/6_final.gds $(ECO_OUT)/views/kpsd.lef $(ECO_DIR)/1_synth
 # The patched sources go to the four-state simulation alone: given to the
 # other checks, they would reach the base revision's synthesis stamp, which
 # the floorplan check depends on, and synthesize the base again from them.
+# the flip-flops that the patch adds, each spliced into its nearest chain
+ECO_NEW_FLOPS = 7
 .PHONY: checks-eco
 checks-eco: eco-sources
 	$(MAKE) check-xprop $(ECO_CHECKS) VERILOG_FILES="$(abspath $(ECO_VERILOG_FILES))"; xprop=$$?; \
 	$(MAKE) -k check-scan check-tm2 check-eco check-floorplan $(ECO_CHECKS) SCAN_NETLIST=$(ECO_OUT)/6_final.v \
-	    TM2_GDS=$(ECO_OUT)/6_final.gds CHECK_DB=$(ECO_OUT)/6_final.odb; checks=$$?; \
+	    TM2_GDS=$(ECO_OUT)/6_final.gds CHECK_DB=$(ECO_OUT)/6_final.odb SCAN_ADDED=$(ECO_NEW_FLOPS); checks=$$?; \
 	$(MAKE) check-lead $(ECO_CHECKS) LEAD_DB=$(ECO_OUT)/6_final.odb LEAD_SPEF='$(ECO_OUT)/views/kpsd_{corner}.spef'; lead=$$?; \
 	$(MAKE) check-clock $(ECO_CHECKS) CLOCK_DB=$(ECO_OUT)/6_final.odb CLOCK_SPEF='$(ECO_OUT)/views/kpsd_{corner}.spef'; clock=$$?; \
 	test $$xprop -eq 0 -a $$checks -eq 0 -a $$lead -eq 0 -a $$clock -eq 0

@@ -250,7 +250,8 @@ foreach net [$block getNets] {
 
 # scan chains, once stitched
 # A chain runs from scan_in[i] through the SCD pins to scan_out[i], past the
-# buffers that repair added and the AND that holds the output low outside shift.
+# buffers and hold delay cells that repair added and the AND that holds the
+# output low outside shift.
 proc clock_root {term} {
     for {set depth 0} {$depth < 64} {incr depth} {
         set net [$term getNet]
@@ -302,7 +303,7 @@ proc chain_step {net} {
                 set master [[$cell getMaster] getName]
                 if {[[$term getMTerm] getName] eq "SCD"} {
                     lappend cells $cell
-                } elseif {[string match sg13g2_buf_* $master]} {
+                } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
                     lappend ahead [[$cell findITerm X] getNet]
                 } elseif {[string match sg13g2_and2_* $master]} {
                     set other [expr {[[$term getMTerm] getName] eq "A" ? "B" : "A"}]
@@ -385,8 +386,9 @@ if {$stitched == 0} {
     }
     set core_lengths [lrange $lengths 0 [expr {$core_scan_chains - 1}]]
     puts "scan chains: $lengths flip-flops"
-    if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
-        fail "clk chains are not balanced: $core_lengths"
+    set spread [expr {1 + ([info exists ::env(SCAN_ADDED)] ? $::env(SCAN_ADDED) : 0)}]
+    if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > $spread} {
+        fail "clk chains differ by more than $spread: $core_lengths"
     }
     set missing 0
     foreach inst $scan_flops {
@@ -403,7 +405,7 @@ if {$stitched == 0} {
     }
 }
 
-# labeler region density, once placed
+# labeler region density, once placed, fill cells left out
 set left [[[find_macro u_lb_e1_e2] getBBox] xMax]
 lassign [dict get $channel_box B] bottom top
 set right [$core xMax]
@@ -421,7 +423,7 @@ set cells 0.0
 set placed 0
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [[$inst getMaster] getName] in $fill_cells} {
         continue
     }
     incr placed
