@@ -36,3 +36,21 @@ needs = ["build/eco/6_final.odb", "build/kpsd/6_final.odb"]
 build = "openroad -no_init -exit tests/cases/eco_fault.tcl"
 command = "make -o build/eco/6_final.odb -o build/kpsd/6_final.odb check-eco"
 says = "FAIL check-eco"
+
+# committed hand-off views of the revision (make copy-views), equal to the
+# ones that each run builds
+[[rebuilt]]
+committed = "views/eco/kpsd.lef"
+built = "build/eco/views/kpsd.lef"
+
+[[rebuilt]]
+committed = "views/eco/kpsd_*.lib"
+built = "build/eco/views/kpsd_*.lib"
+
+[[rebuilt]]
+committed = "views/eco/kpsd_*.sdc"
+built = "build/eco/views/kpsd_*.sdc"
+
+[[rebuilt]]
+committed = "views/eco/kpsd_pins.txt"
+built = "build/eco/views/kpsd_pins.txt"
