@@ -192,7 +192,9 @@ Views
 Liberty timing model at each of the slow, typical and fast corners, each
 written in a session that holds its corner alone, SPEF at each corner, the
 SDC of each mode and the pin view ``kpsd_pins.txt``, which lists every pin
-in order along its edge with its layer and centre.
+in order along its edge with its layer and centre. The LEF, Liberty, SDC
+and pin views of the base revision (run r12) are committed in
+``views/base``, and sign-off compares them with each new build.
 
 Chip integration must check
 ---------------------------
@@ -210,12 +212,39 @@ Chip integration must check
 8-connectivity revision
 -----------------------
 
-The revision keeps the base revision's outline, pins, pin order, macros,
-placement and clock tree, so its pin view is the base's, and it differs at
-the ports only in ``CONTROL`` bit 0
-(``CONNECT8``, reset 0), which selects 8-connected labelling row by row as
-the interface specification states. Its seven new flip-flops join chains
-of ``clk``: in the trial on r07's database chains 2 and 5 grew to 1,059
-and 1,054 flip-flops, and the others kept their lengths (``check-scan`` on
-the revision's netlist). Its clock arrivals, views and chain lengths are
-given here once it is built on the frozen base database.
+The revision keeps the base revision's outline, pins, pin order, macros
+and clock tree, so its pin view and LEF abstract equal the base's, and it
+differs at the ports only in ``CONTROL`` bit 0 (``CONNECT8``, reset 0),
+which selects 8-connected labelling row by row as the interface
+specification states. Its layout is made on the base revision's final
+database by ``make signoff-eco`` and its views are written into
+``build/eco/views`` by ``make eco-views``; the small ones are committed in
+``views/eco``.
+
+Its seven new flip-flops join existing clock leaves and the nearest scan
+chains. The chains of clk hold 1,052, 1,053, 1,059, 1,053, 1,053, 1,054
+and 1,053 flip-flops (chains 0 to 6), and chain 7 on ``reg_clk`` holds 55
+(``check-scan`` on the revision's netlist of run r13).
+
+Clock arrival at the registers in the revision, measured by
+``check-clock`` on the final database of run r13 (minimum, mean and
+maximum):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow
+     - typical
+     - fast
+   * - ``clk``
+     - 3.556 / 3.641 / 3.798 ns
+     - 2.242 / 2.311 / 2.442 ns
+     - 1.516 / 1.589 / 1.691 ns
+   * - ``reg_clk``
+     - 0.463 / 0.468 / 0.473 ns
+     - 0.290 / 0.295 / 0.300 ns
+     - 0.193 / 0.199 / 0.204 ns
+
+Chip integration checks the revision as it checks the base revision, with
+the revision's own Liberty models, whose figures differ from the base's.

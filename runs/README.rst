@@ -127,3 +127,12 @@ decided something are beside this table.
      - 0
      - clean (sign-off DRC)
      - 932,961
+   * - r12e (in `r13 <r13_eco8.rst>`_)
+     - 01302c1, 8-connectivity revision on r12
+     - sign-off: FAIL (a register read path -0.151 ns and three pins over the slew limit)
+     - -0.151
+     - -0.15
+     - +0.171 (slow), +0.044 (fast)
+     - 0
+     - clean (sign-off DRC)
+     - 933,815

@@ -1,0 +1,64 @@
+Kolkwitzia-PSD release notes
+============================
+
+Status
+------
+
+Release 1.0 is not declared yet. It needs ``make signoff`` and ``make
+signoff-eco`` from one clean checkout at one commit, followed by
+``signoff run --release`` on both revisions with nothing open. Until then
+the revisions below stand with the runs that signed them off one at a
+time.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - what it is
+     - signed off by
+   * - base
+     - 4-connected labelling; the RTL of commit 6b53822 (``rtl/``)
+     - run r12, ``make signoff`` from a clean checkout at commit 01302c1:
+       SIGNOFF PASS and every own check (``runs/r12_base_freeze.rst``);
+       its final database is the base netlist freeze
+   * - 8-connectivity
+     - the base with ``CONTROL`` bit 0 (``CONNECT8``, reset 0) adding the
+       NW and NE neighbours to the label decision and the merge test; the
+       RTL is the base patched by ``eco/rtl.patch``, and the layout a
+       scripted change of r12's final database (``flow/eco8.tcl``)
+     - run r13 (``runs/r13_eco8.rst``)
+
+Views
+-----
+
+Each revision's views are built by the Makefile into its own folder:
+``make views`` into ``build/kpsd/views`` and ``make eco-views`` into
+``build/eco/views``: GDS, Verilog netlist, LEF abstract, Liberty at the
+slow, typical and fast corners (one session a corner), SPEF at each
+corner, the SDC of each mode, and the pin view. The LEF, Liberty, SDC and
+pin views are committed in ``views/base`` and ``views/eco``
+(``views/README.rst``), and sign-off's rebuilt check compares them with
+each new build. The integration notes say how to use them.
+
+Known limitations
+-----------------
+
+- Setup at the slow corner keeps little margin on the base revision: one
+  endpoint at +0.016 ns (the labeler's north label, fed from the flag
+  delay through repair buffers), after the round on the routed database
+  repaired it to 0.1 ns and its full reroute took the rest.
+- The round on the routed database reroutes every net, which moves clock
+  arrivals and leads by up to about 40 ps; the clock tree is balanced and
+  the legs are set with margin for it rather than kept.
+- The block holds no metal fill, and every metal layer is below the kit's
+  minimum density; the chip's fill must bring it up (integration notes).
+- Two mutants survive in both revisions; both change only values that no
+  port can see.
+- The clock tree draws 39.4 mW of the 168.2 mW bench workload (base, r12),
+  much of it in the pad buffers of the leaf-by-leaf balancing.
+- The flow's stage stamps hash the RTL by its absolute path, so a
+  checkout at another path synthesizes again; the placed database comes
+  out the same.
