@@ -29,7 +29,9 @@ Revisions
        NW and NE neighbours to the label decision and the merge test; the
        RTL is the base patched by ``eco/rtl.patch``, and the layout a
        scripted change of r12's final database (``flow/eco8.tcl``)
-     - run r13 (``runs/r13_eco8.rst``)
+     - run r13 on r12's final database: the layout by ``make signoff-eco``
+       at commit 56c1964, SIGNOFF PASS at commit 7cf9412 and every own check
+       by ``make checks-eco`` at commit 69436a9 (``runs/r13_eco8.rst``)
 
 Views
 -----
@@ -60,5 +62,10 @@ Known limitations
 - The clock tree draws 39.4 mW of the 168.2 mW bench workload (base, r12),
   much of it in the pad buffers of the leaf-by-leaf balancing.
 - The flow's stage stamps hash the RTL by its absolute path, so a
-  checkout at another path synthesizes again; the placed database comes
-  out the same.
+  checkout at another path synthesizes again; in run r13 the floorplan
+  database came out byte for byte the same, and no later stage ran again.
+- In the 8-connectivity revision the seven new flip-flops join their
+  nearest scan chains, which then hold 1,052 to 1,059 flip-flops.
+- The revision's bound of 300 cells is counted two ways: sign-off counts
+  53 added and 8 moved, ``check-eco`` 55 and 8; the difference was not
+  traced.

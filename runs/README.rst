@@ -136,3 +136,12 @@ decided something are beside this table.
      - 0
      - clean (sign-off DRC)
      - 933,815
+   * - `r13 <r13_eco8.rst>`_
+     - 56c1964 (layout), 7cf9412 (sign-off), 69436a9 (own checks); 8-connectivity revision on r12
+     - sign-off: PASS; every own check passes
+     - +0.229
+     - 0.00
+     - +0.173 (slow), +0.037 (fast); shift +0.037 (fast)
+     - 0
+     - clean (sign-off DRC)
+     - 934,049

@@ -49,11 +49,21 @@ The figures come from run r12, the flow and sign-off of commit 01302c1 on
 the RTL of commit 6b53822. Sign-off's timing is the flat timing of the
 block, since the design is one level. `signoff/pending` is empty.
 
-The 8-connectivity revision on the frozen base is being built and signed
-off; its figures stand in its run record once it has run. Its stage was
-tried on the routed databases of runs r07 (`runs/r07_eco_trial.rst`) and
-r10 (`runs/r10_repair_margins.rst`): 40 to 42 cells added and none moved
-of the 300 allowed, router clean, setup +0.239 ns after its repair on r10.
+8-connectivity revision, run r13 on r12's final database
+(`runs/r13_eco8.rst`):
+
+| target | specification | measured | run |
+|---|---|---|---|
+| sign-off at the base's targets | SIGNOFF PASS | SIGNOFF PASS, 31 checks, lock judged | r13 |
+| core clock and hold | no negative slack | setup +0.229 ns slow; hold +0.173 ns slow, +0.037 ns fast, both modes (sign-off) | r13 |
+| labeler decision loop slack | at least 1.5 ns | +2.284 ns (flow report) | r13 |
+| cells added or moved | at most 300 | 53 added and 8 moved by sign-off (`eco_cells` 61), 55 and 8 by `check-eco`; 121 nets taken up by the stage | r13 |
+| outline, pins, macros, clock tree | unchanged | unchanged but for the 7 new clock sinks (sign-off's frozen check, `check-eco`) | r13 |
+| equivalence | patched RTL | proved against the resynthesised patched RTL and the patched RTL, no undecided point | r13 |
+| new flip-flops | on existing leaves and scan chains | 7, on existing leaves; chains of 1,052 to 1,059 flip-flops | r13 |
+| macro clock lead | 1.0 to 1.4 ns slow, 0.45 ns fast | 1.140 to 1.386 ns slow, 0.497 ns or more fast | r13 |
+| clock tree budget | skew 0.30 ns, insertion 4.3 ns slow and 2.3 ns fast | slow 3.556 to 3.798 ns, skew 0.242 ns; fast 1.516 to 1.691 ns, skew 0.176 ns | r13 |
+| testbench | both connectivity modes | 12 runs in both modes, 100% lines, 99.6% branches, mutants 29 of 30 and 19 of 20 | CI |
 
 ## RTL freeze and base netlist freeze
 
@@ -91,13 +101,17 @@ Closed:
   on both databases), and sign-off plants a fault for each of the last
   four and for the clock check (all five caught)
 - the 8-connectivity ECO as a scripted stage on the routed database, with
-  its own check of cells added and moved and of the frozen objects
+  its own check of cells added and moved and of the frozen objects, built
+  on the frozen base in run r13, which passes sign-off and every own check
+- the LEF, Liberty, SDC and pin views of both revisions, committed in
+  `views/` and compared with each build by sign-off's rebuilt check
 - RTL freeze and base netlist freeze
 
 Open:
-- the 8-connectivity revision on the frozen base with its own sign-off
-  (`make signoff-eco`), the committed views of both revisions under
-  sign-off's rebuilt check, the release notes and release 1.0
+- release 1.0: `make signoff` and `make signoff-eco` from one clean
+  checkout at one commit, then `signoff run --release` on both revisions
+  (`doc/release_notes.rst`); `runs/signoff.csv` holds r12's figures under
+  the name `kpsd`, which both revisions share
 - setup at the slow corner keeps only +0.016 ns at one endpoint (the
   labeler's north label, loaded from the flag delay's odd-line flag through
   repair buffers); the round on the routed database repairs to 0.1 ns and
@@ -129,7 +143,8 @@ Icarus Verilog, KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 | `make route` and `make final` | clock tree, global and detailed routing, the final database, GDS and views |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/kpsd.toml` and the project's own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
-| `make signoff-eco` | the 8-connectivity revision on the base's final database, its views, sign-off with `-D variant=eco` and the own checks on it |
+| `make signoff-eco` | the 8-connectivity revision on the base's final database, its views, sign-off with `-D variant=eco` and the own checks on it (`make checks-eco`) |
+| `make copy-views` | copies the built LEF, Liberty, SDC and pin views of both revisions into `views/` |
 | `make check-xprop`, `check-scan`, `check-lead`, `check-clock`, `check-tm2`, `check-eco` | the project's own checks (`checks/README.rst`) |
 | `make metal-density` | the drawn density of each metal in the GDS |
 
@@ -150,3 +165,4 @@ result and is not committed.
 | `tests/cases/` | the project's own test inputs (planted faults) |
 | `signoff/` | sign-off configuration, per revision, and the locked limits |
 | `runs/` | run table, run records and layout pictures |
+| `views/` | the committed hand-off views of both revisions |
