@@ -59,7 +59,7 @@ block, since the design is one level. `signoff/pending` is empty.
 | labeler decision loop slack | at least 1.5 ns | +2.284 ns (flow report) | r13 |
 | cells added or moved | at most 300 | 53 added and 8 moved by sign-off (`eco_cells` 61), 55 and 8 by `check-eco`; 121 nets taken up by the stage | r13 |
 | outline, pins, macros, clock tree | unchanged | unchanged but for the 7 new clock sinks (sign-off's frozen check, `check-eco`) | r13 |
-| equivalence | patched RTL | proved against the resynthesised patched RTL and the patched RTL, no undecided point | r13 |
+| equivalence | patched RTL | proved against the resynthesised patched RTL and the patched RTL in functional mode, no undecided point | r13 |
 | new flip-flops | on existing leaves and scan chains | 7, on existing leaves; chains of 1,052 to 1,059 flip-flops | r13 |
 | macro clock lead | 1.0 to 1.4 ns slow, 0.45 ns fast | 1.140 to 1.386 ns slow, 0.497 ns or more fast | r13 |
 | clock tree budget | skew 0.30 ns, insertion 4.3 ns slow and 2.3 ns fast | slow 3.556 to 3.798 ns, skew 0.242 ns; fast 1.516 to 1.691 ns, skew 0.176 ns | r13 |
