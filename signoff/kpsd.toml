@@ -1,5 +1,7 @@
 include = ["signoff/kpsd.limits.toml", "signoff/kpsd.power.toml", "signoff/kpsd.$variant.toml"]
 patience = 4
+# each revision records its figures under its own name in runs/signoff.csv
+name = "kpsd-$variant"
 
 # what differs between the base and the 8-connectivity revision stands in
 # the variant's own file
