@@ -67,5 +67,8 @@ Known limitations
 - In the 8-connectivity revision the seven new flip-flops join their
   nearest scan chains, which then hold 1,052 to 1,059 flip-flops.
 - The revision's bound of 300 cells is counted two ways: sign-off counts
-  53 added and 8 moved, ``check-eco`` 55 and 8; the difference was not
-  traced.
+  53 added and 8 moved, ``check-eco`` 55 and 8. A listing of the cells in
+  r13's final database that r12's lacks gives 53 logic cells, 2 antenna
+  diodes (``sg13g2_antennanp``) and 140 fill cells; ``check-eco`` counts
+  every cell with a signal pin, the diodes with them, and sign-off's figure
+  equals the logic cells alone.

@@ -153,8 +153,12 @@ patched RTL passed (6 of 6 items each, no undecided point), the frozen
 check passed with the seven new clock sinks as its only clock tree
 changes, and DRC, LVS, the IR drop, gate simulation of the revision's
 bench and the three planted faults passed. Sign-off counts 53 cells added
-where ``check-eco`` counts 55; both are far inside the bound, and the
-difference was not traced. It counts 618 nets whose wires changed against
+where ``check-eco`` counts 55; both are far inside the bound. A later
+listing of the cells in r13's final database that r12's lacks (a scratch
+odb query, not committed) gave 53 logic cells, 2 antenna diodes
+(``sg13g2_antennanp``) and 140 fill cells: ``check-eco`` counts the
+diodes, which have a signal pin, and sign-off's figure equals the logic
+cells alone. Sign-off counts 618 nets whose wires changed against
 the stage's 121 taken up, since the router also moved neighbouring wires.
 The first sign-off of r13, at commit 56c1964, failed only frozen placement
 (above); its DRC had not finished when it was stopped.

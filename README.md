@@ -57,7 +57,7 @@ block, since the design is one level. `signoff/pending` is empty.
 | sign-off at the base's targets | SIGNOFF PASS | SIGNOFF PASS, 31 checks, lock judged | r13 |
 | core clock and hold | no negative slack | setup +0.229 ns slow; hold +0.173 ns slow, +0.037 ns fast, both modes (sign-off) | r13 |
 | labeler decision loop slack | at least 1.5 ns | +2.284 ns (flow report) | r13 |
-| cells added or moved | at most 300 | 53 added and 8 moved by sign-off (`eco_cells` 61), 55 and 8 by `check-eco`; 121 nets taken up by the stage | r13 |
+| cells added or moved | at most 300 | 53 added and 8 moved by sign-off (`eco_cells` 61); `check-eco` counts 55 and 8, the 53 logic cells and 2 antenna diodes; 121 nets taken up by the stage | r13 |
 | outline, pins, macros, clock tree | unchanged | unchanged but for the 7 new clock sinks (sign-off's frozen check, `check-eco`) | r13 |
 | equivalence | patched RTL | proved against the resynthesised patched RTL and the patched RTL in functional mode, no undecided point | r13 |
 | new flip-flops | on existing leaves and scan chains | 7, on existing leaves; chains of 1,052 to 1,059 flip-flops | r13 |
