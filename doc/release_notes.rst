@@ -4,11 +4,16 @@ Kolkwitzia-PSD release notes
 Status
 ------
 
-Release 1.0 is not declared yet. It needs ``make signoff`` and ``make
-signoff-eco`` from one clean checkout at one commit, followed by
-``signoff run --release`` on both revisions with nothing open. Until then
-the revisions below stand with the runs that signed them off one at a
-time.
+Release 1.0 is declared on run r14 at commit 61d7ac1
+(``runs/r14_release.rst``). From one clean checkout of that commit with an
+empty build folder and the locked limits judged, ``make signoff
+SIGNOFF_FLAGS=--record`` and ``make signoff-eco SIGNOFF_FLAGS=--record``
+built both revisions from synthesis and passed sign-off (SIGNOFF PASS, 31
+and 32 checks) and every own check, and ``signoff run signoff/kpsd.toml
+--release`` and ``signoff run signoff/kpsd.toml -D variant=eco --release``
+then passed on that build with nothing open. The databases of r14 equal
+those of r12 and r13 byte for byte, so the earlier records stand for its
+figures. Commits after 61d7ac1 change only records and documents.
 
 Revisions
 ---------
@@ -21,17 +26,19 @@ Revisions
      - signed off by
    * - base
      - 4-connected labelling; the RTL of commit 6b53822 (``rtl/``)
-     - run r12, ``make signoff`` from a clean checkout at commit 01302c1:
-       SIGNOFF PASS and every own check (``runs/r12_base_freeze.rst``);
-       its final database is the base netlist freeze
+     - run r14, release 1.0 at commit 61d7ac1; first run r12, ``make
+       signoff`` from a clean checkout at commit 01302c1: SIGNOFF PASS and
+       every own check (``runs/r12_base_freeze.rst``); its final database
+       is the base netlist freeze
    * - 8-connectivity
      - the base with ``CONTROL`` bit 0 (``CONNECT8``, reset 0) adding the
        NW and NE neighbours to the label decision and the merge test; the
        RTL is the base patched by ``eco/rtl.patch``, and the layout a
        scripted change of r12's final database (``flow/eco8.tcl``)
-     - run r13 on r12's final database: the layout by ``make signoff-eco``
-       at commit 56c1964, SIGNOFF PASS at commit 7cf9412 and every own check
-       by ``make checks-eco`` at commit 69436a9 (``runs/r13_eco8.rst``)
+     - run r14, release 1.0 at commit 61d7ac1; first run r13 on r12's
+       final database: the layout by ``make signoff-eco`` at commit
+       56c1964, SIGNOFF PASS at commit 7cf9412 and every own check by
+       ``make checks-eco`` at commit 69436a9 (``runs/r13_eco8.rst``)
 
 Views
 -----
@@ -43,7 +50,8 @@ slow, typical and fast corners (one session a corner), SPEF at each
 corner, the SDC of each mode, and the pin view. The LEF, Liberty, SDC and
 pin views are committed in ``views/base`` and ``views/eco``
 (``views/README.rst``), and sign-off's rebuilt check compares them with
-each new build. The integration notes say how to use them.
+each new build; in r14's full runs they matched, 7 of 7 for each
+revision. The integration notes say how to use them.
 
 Known limitations
 -----------------
@@ -63,7 +71,14 @@ Known limitations
   much of it in the pad buffers of the leaf-by-leaf balancing.
 - The flow's stage stamps hash the RTL by its absolute path, so a
   checkout at another path synthesizes again; in run r13 the floorplan
-  database came out byte for byte the same, and no later stage ran again.
+  database came out byte for byte the same, and no later stage ran again,
+  and in r14 the new netlist differed from r12's only in its source-path
+  attributes.
+- At a release of over 10,000 cells, sign-off's DRC leaves out the kit's
+  extra rules; in r14 the recorded run of each revision ran them and
+  passed.
+- The locked cell-count limit (58,000) is about twice the requirements'
+  estimate of 29,000 cells.
 - In the 8-connectivity revision the seven new flip-flops join their
   nearest scan chains, which then hold 1,052 to 1,059 flip-flops.
 - The revision's bound of 300 cells is counted two ways: sign-off counts

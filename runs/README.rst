@@ -145,3 +145,12 @@ decided something are beside this table.
      - 0
      - clean (sign-off DRC)
      - 934,049
+   * - `r14 <r14_release.rst>`_
+     - 61d7ac1; both revisions from one clean checkout
+     - release 1.0: sign-off PASS with --record and with --release on both revisions; every own check passes; databases equal r12's and r13's
+     - +0.016 (base), +0.229 (8-connectivity)
+     - 0.00
+     - +0.033 (base), +0.037 (8-connectivity), fast
+     - 0
+     - clean (sign-off DRC, with the extra rules in the recorded runs)
+     - 932,961 (base), 934,049 (8-connectivity)

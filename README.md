@@ -19,10 +19,18 @@ spine. Run r12 is a `make signoff` from a clean checkout at commit
 30 checks) and every one of the project's own checks, and its final
 database is the base netlist freeze (below).
 
+Release 1.0 is run r14 (`runs/r14_release.rst`, `doc/release_notes.rst`):
+from one clean checkout of commit 61d7ac1 with an empty build folder,
+`make signoff` and `make signoff-eco` built and signed off both revisions
+(`SIGNOFF PASS` and every own check on each), and `signoff run --release`
+then passed on both, with the locked limits judged and nothing open. r14
+rebuilt r12's and r13's databases byte for byte, so the figures below are
+r14's as well.
+
 ## Targets and results
 
 Base revision, run r12 (`runs/r12_base_freeze.rst`), unless the run column
-says otherwise.
+says otherwise; release run r14 reproduced every figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -50,11 +58,11 @@ the RTL of commit 6b53822. Sign-off's timing is the flat timing of the
 block, since the design is one level. `signoff/pending` is empty.
 
 8-connectivity revision, run r13 on r12's final database
-(`runs/r13_eco8.rst`):
+(`runs/r13_eco8.rst`); release run r14 reproduced every figure:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off at the base's targets | SIGNOFF PASS | SIGNOFF PASS, 31 checks, lock judged | r13 |
+| sign-off at the base's targets | SIGNOFF PASS | SIGNOFF PASS, 31 checks, lock judged; 32 checks and `--release` in r14 | r13, r14 |
 | core clock and hold | no negative slack | setup +0.229 ns slow; hold +0.173 ns slow, +0.037 ns fast, both modes (sign-off) | r13 |
 | labeler decision loop slack | at least 1.5 ns | +2.284 ns (flow report) | r13 |
 | cells added or moved | at most 300 | 53 added and 8 moved by sign-off (`eco_cells` 61); `check-eco` counts 55 and 8, the 53 logic cells and 2 antenna diodes; 121 nets taken up by the stage | r13 |
@@ -106,12 +114,12 @@ Closed:
 - the LEF, Liberty, SDC and pin views of both revisions, committed in
   `views/` and compared with each build by sign-off's rebuilt check
 - RTL freeze and base netlist freeze
+- release 1.0 (run r14, commit 61d7ac1): both revisions from one clean
+  checkout, `SIGNOFF PASS` with `--record` and then with `--release` on
+  each, and every own check; `runs/signoff.csv` holds each revision's
+  figures under its own name (`kpsd-base`, `kpsd-eco`)
 
-Open:
-- release 1.0: `make signoff` and `make signoff-eco` from one clean
-  checkout at one commit, then `signoff run --release` on both revisions
-  (`doc/release_notes.rst`); `runs/signoff.csv` holds r12's figures under
-  the name `kpsd`, which both revisions share
+Open (known weaknesses, none of them failing a check):
 - setup at the slow corner keeps only +0.016 ns at one endpoint (the
   labeler's north label, loaded from the flag delay's odd-line flag through
   repair buffers); the round on the routed database repairs to 0.1 ns and
@@ -129,6 +137,17 @@ Open:
   reset holds)
 - the clock tree's power rose from 32.4 mW in r05 to 39.4 mW with the pad
   buffers of the leaf-by-leaf balancing
+- the stages' stamps hash the RTL by its absolute path, so a checkout at
+  another path synthesizes again; in r14 the new netlist differed from
+  r12's only in its source-path attributes, and every later database came
+  out the same
+- in the 8-connectivity revision the seven new flip-flops join their
+  nearest chains, which then differ by up to 7 flip-flops (1,052 to 1,059);
+  the specification allows 8 there and 1 in the base
+- the locked cell-count limit (58,000) is about twice the requirements'
+  estimate of 29,000 cells, so it would not catch a doubling of the logic
+- at a release of over 10,000 cells sign-off's DRC leaves out the kit's
+  extra rules; r14's recorded runs before the releases ran them and passed
 
 ## Tools and commands
 
