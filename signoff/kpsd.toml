@@ -80,3 +80,17 @@ says = "FAIL check-xprop"
 [[goal]]
 figure = "ir_drop_pct"
 max = 2.0
+
+# clock power recovery of release 1.1, in the bench workload
+[[goal]]
+figure = "clock_power_mw"
+max = 25.0
+
+[[goal]]
+figure = "power_mw"
+max = 155.0
+
+# the base's setup margin at the slow corner, kept through the round's reroute
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.1
