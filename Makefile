@@ -27,10 +27,13 @@ place: $(BUILD_DIR)/4_place.odb
 
 # A stage reruns when the content of its inputs changes: each stamp below is
 # rewritten only when the hashes that it holds differ.
+# The stamps name each file relative to the checkout (VERILOG_FILES are
+# absolute), so a build folder taken to another checkout of the same commit
+# reruns nothing.
 define inputs
 $(BUILD_DIR)/inputs/$(1).sha256: $(2) FORCE
 	@mkdir -p $$(@D) $(BUILD_DIR)/logs $(BUILD_DIR)/reports
-	@sha256sum $(2) > $$@.new
+	@sha256sum $(patsubst $(PROJECT_DIR)/%,%,$(2)) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
