@@ -176,6 +176,23 @@ copy-views:
 	cp $(addprefix $(VIEW_DIR)/,$(COMMITTED_VIEWS)) views/base/
 	cp $(addprefix build/eco/views/,$(COMMITTED_VIEWS)) views/eco/
 
+# digests of both revisions' stage databases and views
+# The GDS and SPEF carry their write date and are left out. The synthesized
+# netlists name the checkout's path in their src attributes, so their
+# digests match only a run from a checkout at the same path. A missing file
+# stops the target and leaves no digest file behind.
+DIGESTS = $(BUILD_DIR)/reports/digests.txt
+DIGEST_VIEWS = $(COMMITTED_VIEWS) kpsd.v
+DIGEST_FILES = $(addprefix $(BUILD_DIR)/,1_synth.v 2_floorplan.odb 3_scan.odb 3_pdn.odb 4_place.odb 5_cts.odb \
+        6_grt_clock.odb 6_grt.odb 6_route.odb 6_eco.odb 6_final.odb 6_final.v 6_final.def) \
+    $(addprefix $(VIEW_DIR)/,$(DIGEST_VIEWS)) \
+    $(ECO_DIR)/1_synth.v $(addprefix $(ECO_OUT)/,6_eco8.odb 6_final.odb 6_final.v 6_final.def) \
+    $(addprefix $(ECO_OUT)/views/,$(DIGEST_VIEWS))
+.PHONY: digests
+digests:
+	@mkdir -p $(BUILD_DIR)/reports
+	sha256sum $(DIGEST_FILES) > $(DIGESTS) || { rm -f $(DIGESTS); exit 1; }
+
 # sign-off of the whole flow, from synthesis to the views
 # The project's own checks follow: the floorplan targets on the placed
 # database, four-state simulation, scan shift on the final netlist, no

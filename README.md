@@ -164,6 +164,7 @@ Icarus Verilog, KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/kpsd.toml` and the project's own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make signoff-eco` | the 8-connectivity revision on the base's final database, its views, sign-off with `-D variant=eco` and the own checks on it (`make checks-eco`) |
 | `make copy-views` | copies the built LEF, Liberty, SDC and pin views of both revisions into `views/` |
+| `make digests` | writes the SHA-256 of every stage database and of the netlist, LEF, Liberty, SDC and pin views of both revisions to `build/kpsd/reports/digests.txt`, which `sha256sum -c` compares with a later run, and fails if a file is missing. The GDS and SPEF carry their write date and are left out. |
 | `make check-xprop`, `check-scan`, `check-lead`, `check-clock`, `check-tm2`, `check-eco` | the project's own checks (`checks/README.rst`) |
 | `make metal-density` | the drawn density of each metal in the GDS |
 
