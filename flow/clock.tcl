@@ -499,23 +499,26 @@ proc resize_delay {cell cells step} {
 }
 
 # Delay cells ahead of each leg buffer, chosen for the largest least margin
-# to the window. In each pass every leg weighs its choices by their nominal
-# delays: no change, a new cell of each size, or the nearest of its cells
-# that has a smaller size taken a size down; with resize set, any of its
-# cells taken a size down or up. A leg whose margin is below the
-# guard takes the best choice if that gains more than a tenth of the guard.
-# A leg that leaves its window, with leads too short, so that less delay
-# would gain, and no cell left to shorten, has the register tree delayed
-# behind its root, once no leg has a step; with no register root given,
-# it is left as it is. That delay moves every leg, so
-# it waits for a real miss: with a leg merely inside its guard, it made
-# the legs take a cell each every third pass. Cells are resized rather than
-# removed, because the timer can keep stale parasitics on a net that takes
-# the place of a deleted one.
+# to the window. In each pass every leg below the guard weighs its choices
+# by their nominal delays: no change, a new cell of each size, or the
+# nearest of its cells that has a smaller size taken a size down; with
+# resize set, any of its cells taken a size down or up. It takes the best
+# choice if that gains more than a tenth of the guard. A choice that brings
+# a leg back to cells that it has had is judged by the margin measured with
+# them, because steps judged by nominal delays can undo each other, and a
+# leg in run r14's ECO round took a size up and back down in every pass.
+# A leg that leaves its window with leads too short, where less delay would
+# gain and no cell is left to shorten, has the register tree delayed behind
+# its root once no leg has a step, and never with no register root given.
+# That delay moves every leg, so it waits for a real miss: with a leg merely
+# inside its guard, it made the legs take a cell each every third pass.
+# Cells are resized rather than removed, because the timer can keep stale
+# parasitics on a net that takes the place of a deleted one.
 proc tune_legs {legs related window cells register_root before after {resize 0}} {
     set guard [lindex $window end]
     set names [lmap entry $cells {lindex $entry 0}]
     set delays [lmap entry $cells {lindex $entry 1}]
+    set seen {}
     for {set pass 0} {$pass < 32} {incr pass} {
         set steps {}
         set stuck 0
@@ -524,6 +527,9 @@ proc tune_legs {legs related window cells register_root before after {resize 0}}
             set leads [leg_leads $leg $related]
             set now [leg_margin $leads $window 0.0]
             lappend worst $now
+            set chain [leg_delays $leg]
+            set state [lmap cell $chain {[$cell getMaster] getName}]
+            dict set seen $leg $state $now
             if {$now >= $guard} {
                 continue
             }
@@ -536,8 +542,8 @@ proc tune_legs {legs related window cells register_root before after {resize 0}}
                     set best_margin $margin
                 }
             }
-            foreach cell [leg_delays $leg] {
-                set index [lsearch -exact $names [[$cell getMaster] getName]]
+            foreach cell $chain master $state {
+                set index [lsearch -exact $names $master]
                 if {!$resize} {
                     if {$index >= 0 && $index < [llength $names] - 1} {
                         set delay [expr {[lindex $delays [expr {$index + 1}]] - [lindex $delays $index]}]
@@ -553,7 +559,13 @@ proc tune_legs {legs related window cells register_root before after {resize 0}}
                     if {$index < 0 || $other < 0 || $other >= [llength $names]} {
                         continue
                     }
-                    set margin [leg_margin $leads $window [expr {[lindex $delays $other] - [lindex $delays $index]}]]
+                    set position [lsearch -exact $chain $cell]
+                    set next [lreplace $state $position $position [lindex $names $other]]
+                    if {[dict exists $seen $leg $next]} {
+                        set margin [dict get $seen $leg $next]
+                    } else {
+                        set margin [leg_margin $leads $window [expr {[lindex $delays $other] - [lindex $delays $index]}]]
+                    }
                     if {$margin > $best_margin} {
                         set best [list resize $cell $step]
                         set best_margin $margin
