@@ -190,6 +190,25 @@ signoff: $(BUILD_DIR)/6_final.gds views
 	$(MAKE) check-clock CLOCK_DB=$(BUILD_DIR)/6_final.odb CLOCK_SPEF='$(VIEW_DIR)/kpsd_{corner}.spef'; final_clock=$$?; \
 	test $$verdict -eq 0 -a $$checks -eq 0 -a $$tree -eq 0 -a $$final -eq 0 -a $$tree_clock -eq 0 -a $$final_clock -eq 0
 
+# clock power by part of the tree
+# POWER_TABLE names sign-off's power per instance, which the report takes
+# for every cell of the tree, and POWER_ACTIVITY the bench activity that
+# the registers' own clock pins are weighed with. With both left empty,
+# the power is computed at the typical corner with clock activity alone.
+# POWER_SIGNOFF names the sign-off report whose clock power the sum is set
+# against, and may be left empty.
+POWER_DB ?= $(BUILD_DIR)/6_final.odb
+POWER_SPEF ?= build/signoff_full/parasitics/typ_1p20V_25C.spef
+POWER_TABLE ?= build/signoff_full/power/instances.tsv
+POWER_ACTIVITY ?= $(if $(POWER_TABLE),build/signoff_full/activity/activity.tcl)
+POWER_SIGNOFF ?= build/signoff_full/report.json
+.PHONY: clock-power
+clock-power:
+	@mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs
+	@rm -f $(BUILD_DIR)/reports/clock_power.txt
+	POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_TABLE=$(POWER_TABLE) POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	    POWER_SIGNOFF=$(POWER_SIGNOFF) $(OPENROAD) -log $(BUILD_DIR)/logs/clock_power.log flow/clock_power.tcl
+
 clean:
 	rm -rf $(BUILD_DIR)
 include ci.mk
