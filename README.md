@@ -166,6 +166,7 @@ Icarus Verilog, KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make copy-views` | copies the built LEF, Liberty, SDC and pin views of both revisions into `views/` |
 | `make check-xprop`, `check-scan`, `check-lead`, `check-clock`, `check-tm2`, `check-eco` | the project's own checks (`checks/README.rst`) |
 | `make metal-density` | the drawn density of each metal in the GDS |
+| `make clock-power` | the clock tree's power by group of cells, by clock and by channel, from sign-off's power per instance, in `build/kpsd/reports/clock_power.txt` |
 
 A stage reruns when the content of its inputs changes. `build/` holds every
 result and is not committed.
