@@ -167,6 +167,7 @@ Icarus Verilog, KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make digests` | writes the SHA-256 of every stage database and of the netlist, LEF, Liberty, SDC and pin views of both revisions to `build/kpsd/reports/digests.txt`, which `sha256sum -c` compares with a later run, and fails if a file is missing. The GDS and SPEF carry their write date and are left out. |
 | `make check-xprop`, `check-scan`, `check-lead`, `check-clock`, `check-tm2`, `check-eco` | the project's own checks (`checks/README.rst`) |
 | `make metal-density` | the drawn density of each metal in the GDS |
+| `make clock-power` | the clock tree's power by group of cells, by clock and by channel, from sign-off's power per instance, in `build/kpsd/reports/clock_power.txt` |
 
 A stage reruns when the content of its inputs changes. `build/` holds every
 result and is not committed.
