@@ -249,3 +249,103 @@ These cases were worked through the revision without a fault:
 - a mode change inside a row or a segment
 - the loop's form, whose select stays three-way with controls that do not
   wait on W
+
+Clock structure of release 1.1
+------------------------------
+
+The clock tree built for release 1.1 (specification, Clocking and Clock
+power) was reviewed in the same way, from the requirements and the
+specification's clock section alone. The cases were timed in OpenSTA on a
+model of the tree drawn from the section, with the kit's cell tables and
+wire figures from the technology LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A gate of over 256 registers at a channel's far corner, clocked from
+       the trunk's end by one unrepeated run of 826 um up the spine and
+       900 um along the channel, sees 187 ps of slew at the slow corner and
+       158 ps at the typical corner at its buffer.
+     - serious
+     - The run along the channel is repeated at the trunk's 500 um step.
+     - the clock-tree stage report's worst clock slew; sign-off clocks
+   * - C2
+     - A gate whose registers reach another channel drove a sg13g2_buf_16
+       beside it, 23.9 fF with its wire, at 175 ps of slew at the slow
+       corner.
+     - serious
+     - Every gate drives a sg13g2_buf_8; the spine run behind it is
+       repeated instead.
+     - sign-off electrical
+   * - C3
+     - A sg13g2_buf_8 level buffer whose eight loads spread across a
+       channel (1,666 um of wire) reaches 165 to 189 ps at the slow corner;
+       only leaves had a span and a slew rule.
+     - moderate
+     - Any tree buffer whose slew at the slow corner passes 90 ps with
+       estimated wires is split, with each copy at the centre of its loads.
+     - clock-tree stage log (split passes); sign-off electrical
+   * - C4
+     - With the last delay cell of a leg driving 900 um of wire, the SRAM
+       clock pin sees 738 ps at the slow corner, above its own limit.
+     - moderate
+     - None in the flow: the delay cells stand at the input of the leg's
+       buffer, which drives the wire. The section now says so.
+     - sign-off electrical (SRAM pin limits)
+   * - C5
+     - With only sg13g2_dlygate4sd1_1 and sd3, a far leg's lead can be set
+       only 0.085 ns from the middle of the window, which with 0.30 ns of
+       register spread passes 1.4 ns.
+     - moderate
+     - None in the flow: the legs also use sg13g2_buf_2 and sd2, steps of
+       about 0.1 ns. The section now lists them.
+     - check-lead on the clock-tree and final databases
+   * - C6
+     - The DIN hold budget left out the 50 ps hold uncertainty and the
+       launch derate on clock-to-Q: at 4.3 ns of slow insertion and a
+       1.05 ns lead DIN misses hold by 0.067 ns without buffers, and at
+       2.3 ns and 0.45 ns fast by 0.056 ns.
+     - moderate
+     - The derivation is corrected: DIN holds without buffers up to 3.6 ns
+       slow and 1.7 ns fast; above that, DIN pins take hold buffers, which
+       sign-off times. The tree budget of 4.3 and 2.3 ns stands.
+     - sign-off timing, hold at both corners
+   * - C7
+     - A 1.05 ns slow lead scales by 0.42 to 0.443 ns at the fast corner,
+       under the 0.45 ns floor, although DIN still holds there.
+     - note
+     - None: the legs are set against both ends of the slow window and the
+       fast floor at once, so the floor binds only where it is reached.
+     - check-lead
+   * - C8
+     - The stated reason for the 256-register threshold did not match the
+       tree's depths: gates of 65 to 512 registers have one level and
+       those of 513 or more two.
+     - note
+     - The section now gives the depths.
+     - specification
+   * - C9
+     - The power table's cell count fell from run t4 to t5 although t5 adds
+       delay cells at the lowest level.
+     - note
+     - The section now says why: one delay at a lowest-level buffer moves
+       its leaves together.
+     - specification
+
+These cases were worked through without a fault: skew and macro lead
+between the nearest and the farthest channel corner (0.049 ns apart slow,
+0.060 ns fast in the model; leads 1.196 to 1.284 ns slow, 0.502 to
+0.556 ns fast), hold between neighbouring spine leaves of two taps at the
+fast corner (+0.068 ns), scan shift at 40 ns (setup 38.8 ns or more, hold
++0.028 ns at the fast corner on the worst adjacent link), the slew of a
+sg13g2_buf_4 leaf with 8 sinks over 150 um (110 ps slow, 72 ps typical),
+the 8-connectivity revision's labeler leaves going from 6 to 8 sinks
+(110 ps slow) and the trunk's 500 um step, whose wire takes about 10 ps of
+a 0.12 ns stage.

@@ -768,9 +768,9 @@ slow corner and at least 0.45 ns at the fast corner.
 
 The lead comes from the macro input hold time. DIN and BM hold is 1.05 ns at
 the slow corner and 0.41 ns at the fast corner, against a flip-flop
-clock-to-Q of about 0.38 ns and 0.17 ns, and the tree's own 5% derate costs
-about 0.15 ns. Hold slack at DIN is then about 0.95 x lead - 0.87 ns at the
-slow corner, which needs a lead of at least 0.92 ns. The read path gains from
+clock-to-Q of about 0.38 ns and 0.17 ns, and the tree's own 5% derate adds
+to the hold time as the insertion delay grows (see Clock tree budget). The
+read path gains from
 the lead too: clock to DOUT is 6.42 to 6.56 ns at the slow corner for the
 512x64 and 5.25 to 5.39 ns for the 256x32, and 6.56 x 1.05 plus the capture
 flip-flop's setup must fit within 8.083 ns (the period less the setup
@@ -784,19 +784,107 @@ flip-flops. ``reg_clk`` enters on the north edge with its own small tree.
 The register part has a trunk of its own. It runs from the root buffer at
 the pin up the spine to the middle of the channels and branches there to a
 tap at the height of each channel, with the same number of repeaters on
-every branch. Each register and clock gate on ``clk`` hangs on the tap of
-its channel, or of the nearest channel for those in the spine, and the tree
-builder works below the taps. The registers of a clock gate that lie in
-another channel than the gate hang on a buffer of their own in the spine at
-that channel's height. No clock net then crosses a macro row. A net
+every branch. Trunk repeaters stand 500 um apart. At that step a sg13g2_buf_16
+stage still spends most of its delay in the cell, so the trunk scales between
+corners as the rest of the tree does, and it has fewer stages than at the
+earlier 200 um step. Each register and clock gate on ``clk`` hangs on the tap
+of its channel, or of the nearest channel for those in the spine. A clock gate
+with more than 256 registers takes its clock from the end of the trunk
+instead, through a buffer of its own beside the gate and a run along the
+channel repeated at the trunk's step. Its own tree is one or two levels
+deeper than that of most gates, which have 64 registers or fewer and need
+no level at all. The registers of a clock
+gate that lie in another channel than the gate, the spine's included, hang
+on a buffer of their own in the spine at that channel's height. The run from
+the gate to that buffer is repeated at the trunk's step, and such a gate
+drives it with a sg13g2_buf_16. No clock net then crosses a macro row. A net
 that did was routed round through the spine, at up to three times its
 length, because the macros block Metal1 to Metal4 and Metal5 runs east to
-west. Each macro clock pin has a leg of its own from the macro trunk, with
-delay cells that put the leads of its registers in the middle of the slow
-window. The register tree is balanced in two steps. A clock gate's registers are first
-moved together by buffers at the gate's clock input, and then every leaf,
-behind the gates too, gets buffers at its own input. Both steps pad towards
-the latest register and never past it.
+west.
+
+Below the taps, the gates and the channel buffers, the tree is built by
+the flow's own clustering rather than by the tool's tree builder, whose
+binary trees put a sg13g2_buf_16 at every branch and left leaves of four
+sinks. Registers are halved by count along the longer side of their spread
+until each cluster has at most 8 sinks (6 in the labeler region) within
+150 um of width plus height. Each cluster gets a sg13g2_buf_4 at its
+centre. The loads of a net are then grouped by place under sg13g2_buf_8
+buffers, level by level, until the net drives at most 8 loads. A clock
+gate drives one sg13g2_buf_8 beside it, and that buffer drives the gate's
+tree. A leaf whose slew at the slow corner passes 90 ps with estimated wires
+is split in two.
+
+The tree is not balanced as it is built. Every register group is padded up
+to the latest one in two steps, and neither step passes it. A clock gate's
+registers are first moved together at the gate's clock input, and so is each
+leaf of ungated registers at its own input, by delay cells
+(sg13g2_dlygate4sd3_1, then sg13g2_dlygate4sd1_1) and then by sg13g2_buf_2
+pads. Every leaf, behind the gates too, then gets sg13g2_buf_2 pads at its
+own input. The delay cells carry the coarse part at a fraction of a
+buffer's power for each nanosecond. Their delay at the fast corner is 0.40
+to 0.43 of that at the slow corner, as it is for the tree's buffers
+(0.39 to 0.43), so they do not spread the fast corner.
+
+Each macro clock pin has a leg of its own from the macro trunk, with delay
+cells that put the leads of its registers in the middle of the slow window.
+The delay cells stand at the input of the leg's sg13g2_buf_8, which drives
+the leg's wire to the pin. They are taken from sg13g2_buf_2,
+sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1 and sg13g2_dlygate4sd3_1, which
+give 0.11, 0.20, 0.28 and 0.56 ns at the slow corner in place, so that a
+leg's delay can be set in steps of about 0.1 ns.
+
+Clock power
+~~~~~~~~~~~
+
+The clock network draws its power mostly in its many small buffers, so the
+tree is sized for the load that each buffer drives: a sg13g2_buf_16 only at
+the root, on the trunks and taps and on the spine runs to channel buffers, a
+sg13g2_buf_8 at each clock gate and tree level, and a sg13g2_buf_4 at each
+leaf. The table gives the clock network's power at the typical corner,
+estimated from placement at the clock-tree stage, as each change was added.
+Runs t1 to t6 are the clock-tree trials on release 1.0's placement
+(``runs/r15_clock_trials.rst``). The figures of the release runs are in
+their records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - structure
+     - buffers and delay cells
+     - clock power
+     - run
+   * - release 1.0: the tool's tree builder, sg13g2_buf_16 at every branch, sg13g2_buf_4 pads
+     - 3,901
+     - 36.7 mW
+     - r14
+   * - the tool's tree builder with sg13g2_buf_8 branches and sg13g2_buf_4 leaves, sg13g2_buf_2 pads
+     - 5,205
+     - 26.9 mW
+     - t1
+   * - and the trunk at 500 um steps, early clock for gates of over 256 registers
+     - 4,360
+     - 24.2 mW
+     - t2
+   * - own clustering tree, delay cells before pads
+     - 4,024
+     - 18.2 mW
+     - t3
+   * - and channel buffers for spine registers, repeated spine runs
+     - 5,428
+     - 20.8 mW
+     - t4
+   * - and delay cells and pads at the lowest tree level too
+     - 3,281
+     - 17.3 mW
+     - t5
+
+Run t5 needs far fewer cells than t4 because a delay at a lowest-level
+buffer moves its leaves together, where t4 padded each leaf alone. The
+repeated spine runs cost pads but brought the fast corner's skew from
+0.307 ns to 0.216 ns. Leaves of four sinks or fewer on a sg13g2_buf_2 were
+tried in run t6 and gave 17.6 mW, because more of them passed the leaf slew limit and
+were split. Wider clock wires on the upper layers were not used, since each
+trunk stage spends most of its delay in the cell.
 
 Clock tree budget
 ~~~~~~~~~~~~~~~~~
@@ -836,13 +924,17 @@ with the insertion delay.
 
 The insertion delay comes from the DIN hold of the macros. The macro branch
 leaves the register tree at the root, so the 5% derate acts on nearly the
-whole of both paths. With a register insertion delay *L* and a lead *d*, the
-derate costs 0.05 x (2 *L* - *d*), and DIN holds without buffers when *d*
-- (1.05 - 0.38) - 0.05 x (2 *L* - *d*) is at least 0. With the legs set at
-the middle of the window and the registers within 0.30 ns, the shortest lead
-is 1.05 ns, which gives *L* at most 4.3 ns at the slow corner. At the fast
-corner, DIN hold is 0.41 ns and clock-to-Q 0.17 ns, and the lead floor of
-0.45 ns gives *L* at most 2.3 ns. ``reg_clk`` drives 55 registers near its
+whole of both paths. With a register insertion delay *L*, a lead *d*, a
+flip-flop clock-to-Q *q* and a DIN hold time *h*, the hold slack at DIN is
+0.95 x (*L* + *q*) - 1.05 x (*L* - *d*) - *h* - 0.05 ns, the last term being
+the hold uncertainty. At the slow corner (*d* = 1.05 ns, the shortest lead
+with the legs in the middle of the window and the registers within
+0.30 ns, *q* = 0.38 ns, *h* = 1.05 ns) that is 0.36 - 0.1 x *L*, so DIN holds
+without buffers up to an *L* of 3.6 ns. At the fast corner (*d* = 0.45 ns,
+*q* = 0.17 ns, *h* = 0.41 ns) it is 0.17 - 0.1 x *L*, up to 1.7 ns. Above
+those figures the DIN pins take hold buffers for the difference, 0.07 ns at
+the budget's 4.3 ns slow and 0.06 ns at its 2.3 ns fast, and sign-off times
+them. ``reg_clk`` drives 55 registers near its
 pin and talks to the core only through the crossings, so its insertion delay
 has no budget of its own.
 

@@ -136,6 +136,81 @@ proc split_driver {driver groups spread {keep 0}} {
     return $copies
 }
 
+# Registers halved by count along the longer side of their spread until
+# each part has at most limit sinks within span microns (width plus
+# height). An outlying register then splits only its own part.
+proc leaf_clusters {terms limit span} {
+    if {[llength $terms] == 1 || ([llength $terms] <= $limit && [spread $terms] <= [ord::microns_to_dbu $span])} {
+        return [list $terms]
+    }
+    lassign [split_groups $terms 2] first second
+    concat [leaf_clusters $first $limit $span] [leaf_clusters $second $limit $span]
+}
+
+# A buffer at the centre of some loads of a net, which takes them over.
+proc hang_group {net terms master prefix} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] [fresh_name $prefix]]
+    set output [odb::dbNet_create $block clknet_[string range [$buffer getName] 7 end]]
+    $output setSigType CLOCK
+    foreach term $terms {
+        $term disconnect
+        $term connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    place_at $buffer [centre $terms]
+    return $buffer
+}
+
+# The tree below a clock net. Its registers are clustered first, each
+# cluster on a leaf buffer at its centre, with fewer sinks in a given
+# region. Then the loads of the net, leaves, gates and buffers alike, are
+# grouped by place under buffers of the next level, until the net drives
+# no more than the fanout. A net whose loads already fit one leaf is left
+# as it is.
+proc build_tree {net leaf_master level_master limit region region_limit fanout span} {
+    set registers {}
+    set others {}
+    foreach term [net_loads $net] {
+        set master [[$term getInst] getMaster]
+        if {[$master isSequential] && [$master findMTerm GCLK] eq "NULL" && ![$master isBlock]} {
+            lappend registers $term
+        } else {
+            lappend others $term
+        }
+    }
+    set most [expr {[any_inside $registers $region] ? $region_limit : $limit}]
+    if {![llength $others] && [llength $registers] <= $most && [spread $registers] <= [ord::microns_to_dbu $span]} {
+        return
+    }
+
+    set inside {}
+    set outside {}
+    foreach term $registers {
+        if {[inside [lrange [$term getAvgXY] 1 2] $region]} {
+            lappend inside $term
+        } else {
+            lappend outside $term
+        }
+    }
+    foreach {terms most} [list $inside $region_limit $outside $limit] {
+        if {[llength $terms]} {
+            foreach group [leaf_clusters $terms $most $span] {
+                hang_group $net $group $leaf_master clkbuf_leaf
+            }
+        }
+    }
+
+    while {[llength [net_loads $net]] > $fanout} {
+        set loads [net_loads $net]
+        set count [expr {([llength $loads] + $fanout - 1) / $fanout}]
+        foreach group [split_groups $loads $count] {
+            hang_group $net $group $level_master clkbuf_level
+        }
+    }
+}
+
 # A buffer beside a net's driver that takes over all of its loads.
 proc insert_driver {net master name} {
     set block [ord::get_db_block]
@@ -290,7 +365,9 @@ proc register_leaves {net through_gates} {
 # Groups of registers that one delay moves together. At the gates level a
 # clock gate's registers are one group, delayed at the gate's clock input,
 # and so is each leaf of ungated registers, delayed at its buffer's input.
-# At the leaves level every leaf is a group, behind the gates too, since a
+# At the levels level each buffer of the tree's lowest level that drives
+# leaves of plain registers is a group, so that the leaves below it are
+# moved together. At the leaves level every leaf is a group, behind the gates too, since a
 # gate's own tree spreads its registers by up to 0.3 ns where some hang on
 # its inner buffers. A leaf that also drives gates, buffers or macros first
 # gets copies of its buffer for the registers alone, one beside each
@@ -307,6 +384,28 @@ proc register_groups {port level} {
             }
         }
         set leaves [register_leaves $root 0]
+    } elseif {$level eq "levels"} {
+        set parents {}
+        foreach leaf [register_leaves $root 1] {
+            set parent [net_driver [[[[net_driver $leaf] getInst] findITerm A] getNet]]
+            if {$parent ne "" && [string match clkbuf_level_* [[$parent getInst] getName]] && [$parent getInst] ni $parents} {
+                lappend parents [$parent getInst]
+            }
+        }
+        foreach parent $parents {
+            set sinks [clock_sinks [[$parent findITerm X] getNet]]
+            set plain 1
+            foreach term $sinks {
+                set master [[$term getInst] getMaster]
+                if {![$master isSequential] || [$master findMTerm GCLK] ne "NULL" || [$master isBlock]} {
+                    set plain 0
+                }
+            }
+            if {$plain} {
+                lappend groups [$parent findITerm A] $sinks
+            }
+        }
+        return $groups
     } else {
         set leaves [register_leaves $root 1]
     }
@@ -376,6 +475,9 @@ proc pad_delay_of {cell} {
 }
 
 proc balance_groups {name groups master pad_delay before after {target {}} {reach 0.0}} {
+    if {![llength $groups]} {
+        return $target
+    }
     set most_pads 3
     set pads [lmap {term sinks} $groups {list}]
     uplevel #0 $after

@@ -66,13 +66,14 @@ if {$activity_file ne ""} {
 set groups {
     root    "root and trunks"       {^clkbuf_(root_clk|root_reg_clk|trunk_branch|trunk_[0-9]+|trunk_[A-Z]+_[0-9]+)$}
     tap     "channel taps"          {^clkbuf_tap_[A-Z]+$}
-    channel "channel buffers"       {^clkbuf_channel_[0-9]+$}
+    early   "early gate feeds"      {^clkbuf_early_[0-9]+(_line_[0-9]+)?$}
+    channel "channel buffers"       {^clkbuf_channel_[0-9]+(_line_[0-9]+)?$}
     macro   "macro trunk and taps"  {^clkbuf_macro_([A-Z]+|trunk_[A-Z]+_[0-9]+)$}
     leg     "macro legs"            {^clkbuf_macro_[A-Z]+_(west|east)_[0-9]+(_line_[0-9]+|_delay_[0-9]+)?$}
     gate    "clock gates"           {}
     driver  "gate drivers"          {^clkbuf_gate_[0-9]+$}
-    level   "tree builder levels"   {^clkbuf_[0-9]+_}
-    leaf    "leaf drivers"          {^clkbuf_leaf_[0-9]+_}
+    level   "tree levels"           {^clkbuf_[0-9]+_|^clkbuf_level_[0-9]+$|^clkbuf_regs_}
+    leaf    "leaf drivers"          {^clkbuf_leaf_[0-9]+(_|$)}
     pad     "balancing pads"        {^clkpad_[0-9]+$}
     delay   "tree delay cells"      {^clkdly_}
     other   "other"                 {}

@@ -60,6 +60,7 @@ foreach port {clk reg_clk} {
 set west_box [[find_macro u_lb_e1_e2] getBBox]
 set spine_x [expr {([$west_box xMax] + [[[find_macro u_flag_delay] getBBox] xMin]) / 2}]
 set tap_master [[ord::get_db] findMaster $clock_root_buffer]
+set early_master [[ord::get_db] findMaster $early_gate_buffer]
 set channel_middles {}
 foreach {channel units} $channel_macros {
     set low [[[find_macro [lindex $units 0]] getBBox] yMax]
@@ -86,21 +87,33 @@ lassign [[$block findInst clkbuf_root_clk] getLocation] root_x root_y
 set branch [odb::dbInst_create $block $tap_master clkbuf_trunk_branch]
 set branch_net [odb::dbNet_create $block clknet_trunk_branch]
 $branch_net setSigType CLOCK
-[$branch findITerm A] connect [repeat_line $root_net [list $root_x $root_y] $branch_point $tap_master clkbuf_trunk $macro_repeat_step]
+[$branch findITerm A] connect [repeat_line $root_net [list $root_x $root_y] $branch_point $tap_master clkbuf_trunk $trunk_repeat_step]
 [$branch findITerm X] connect $branch_net
 place_at $branch $branch_point
 set longest [tcl::mathfunc::max {*}[lmap middle $middles {expr {abs($middle - [lindex $branch_point 1])}}]]
-set repeaters [expr {int(ceil(double($longest) / [ord::microns_to_dbu $macro_repeat_step])) - 1}]
+set repeaters [expr {int(ceil(double($longest) / [ord::microns_to_dbu $trunk_repeat_step])) - 1}]
 set clock_nets {}
 dict for {channel sinks} $channel_sinks {
     set tap_point [list $spine_x [dict get $channel_middles $channel]]
     set tap [odb::dbInst_create $block $tap_master clkbuf_tap_$channel]
     set tap_net [odb::dbNet_create $block clknet_tap_$channel]
     $tap_net setSigType CLOCK
-    [$tap findITerm A] connect [repeat_line $branch_net $branch_point $tap_point $tap_master clkbuf_trunk_$channel $macro_repeat_step $repeaters]
+    set feed_net [repeat_line $branch_net $branch_point $tap_point $tap_master clkbuf_trunk_$channel $trunk_repeat_step $repeaters]
+    [$tap findITerm A] connect $feed_net
     [$tap findITerm X] connect $tap_net
     place_at $tap $tap_point
     foreach term $sinks {
+        set gate [$term getInst]
+        if {[[$gate getMaster] findMTerm GCLK] ne "NULL" && [llength [net_loads [[$gate findITerm GCLK] getNet]]] > $early_gate_registers} {
+            set early [odb::dbInst_create $block $early_master [fresh_name clkbuf_early]]
+            set early_net [odb::dbNet_create $block clknet_[string range [$early getName] 7 end]]
+            $early_net setSigType CLOCK
+            [$early findITerm A] connect [repeat_line $feed_net $tap_point [lrange [$term getAvgXY] 1 2] $tap_master [$early getName]_line $trunk_repeat_step]
+            [$early findITerm X] connect $early_net
+            $term connect $early_net
+            place_at $early [lrange [$term getAvgXY] 1 2]
+            continue
+        }
         $term connect $tap_net
     }
     lappend clock_nets [$tap_net getName]
@@ -111,13 +124,13 @@ detailed_placement
 # A clock gate's registers can lie in several channels. The tree builder
 # then clustered registers of two channels under one leaf, and the final
 # reroute took that net round through the spine (0.15 ns late in r07). The
-# registers of a gate that lie in another channel than the gate, west or
-# east of the spine, hang on a buffer of their own in the spine at that
-# channel's height, and the tree builder works below it.
-set spine_low [$west_box xMax]
-set spine_high [[[find_macro u_flag_delay] getBBox] xMin]
-proc region_of {term} {
-    global channel_middles spine_low spine_high
+# registers of a gate that lie in another channel than the gate, the
+# spine's included, hang on a buffer of their own in the spine at that
+# channel's height, and the tree builder works below it. The spine run to
+# that buffer is repeated at the trunk's step, because a slow edge at its
+# end made the far registers late at the fast corner alone.
+proc channel_of {term} {
+    global channel_middles
     lassign [$term getAvgXY] found x y
     set nearest ""
     dict for {channel middle} $channel_middles {
@@ -126,10 +139,7 @@ proc region_of {term} {
             set distance [expr {abs($y - $middle)}]
         }
     }
-    if {$x > $spine_low && $x < $spine_high} {
-        return [list $nearest spine]
-    }
-    return [list $nearest side]
+    return $nearest
 }
 set gate_nets {}
 foreach inst [$block getInsts] {
@@ -138,11 +148,11 @@ foreach inst [$block getInsts] {
     }
     set gate_net [[$inst findITerm GCLK] getNet]
     lappend gate_nets [$gate_net getName]
-    set gate_channel [lindex [region_of [$inst findITerm CLK]] 0]
+    set gate_channel [channel_of [$inst findITerm CLK]]
     set far {}
     foreach term [net_loads $gate_net] {
-        lassign [region_of $term] channel place
-        if {$channel ne $gate_channel && $place eq "side"} {
+        set channel [channel_of $term]
+        if {$channel ne $gate_channel} {
             dict lappend far $channel $term
         }
     }
@@ -155,28 +165,31 @@ foreach inst [$block getInsts] {
             $term disconnect
             $term connect $buffer_net
         }
-        [$buffer findITerm A] connect $gate_net
+        set start [list $spine_x [lindex [centre [list [$inst findITerm GCLK]]] 1]]
+        set point [list $spine_x [dict get $channel_middles $channel]]
+        [$buffer findITerm A] connect [repeat_line $gate_net $start $point $tap_master ${name}_line $trunk_repeat_step]
         [$buffer findITerm X] connect $buffer_net
-        place_at $buffer [list $spine_x [dict get $channel_middles $channel]]
+        place_at $buffer $point
         lappend gate_nets [$buffer_net getName]
     }
 }
 detailed_placement
 
-# register trees
-# Below the taps, below each clock gate and its channel buffers, and below
-# the reg_clk root. The tree builder's dummy loads would take leaves past
-# the fanout limit.
-lappend clock_nets clknet_root_reg_clk {*}$gate_nets
-clock_tree_synthesis -clk_nets [join $clock_nets] -sink_clustering_enable -sink_clustering_size $leaf_sinks \
-    -macro_clustering_size $leaf_sinks -macro_clustering_max_diameter $gate_cluster_diameter \
-    -distance_between_buffers $clock_buffer_distance \
-    -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -dont_use_dummy_load -repair_clock_nets
-
 # labeler region: channel B east of the west column, spine included
 set labeler_region [list [$west_box xMax] [[[find_macro u_flag_delay] getBBox] yMax] \
     [[$block getCoreArea] xMax] [[[find_macro u_record_store] getBBox] yMin]]
+
+# register trees
+# Below the taps, below each clock gate and its channel buffers, and below
+# the reg_clk root. Every leaf and every register in it is padded later, so
+# the trees need no balancing of their own and take as few buffers as the
+# fanout allows.
+lappend clock_nets clknet_root_reg_clk {*}$gate_nets
+foreach name $clock_nets {
+    build_tree [$block findNet $name] $clock_leaf_buffer $clock_level_buffer $leaf_sinks \
+        $labeler_region $labeler_leaf_sinks $clock_fanout $leaf_span
+}
+detailed_placement
 
 # clock gate outputs
 # A clock gate is a weak driver, so it drives one buffer beside it and that
@@ -192,10 +205,12 @@ foreach inst [$block getInsts] {
 # leaf size, fanout and slew
 # Registers that share a net with buffers or gates get copies of its
 # buffer, each beside a cluster of them. A leaf with a sink in the labeler
-# region keeps to that region's cluster size. A leaf that drives more sinks than its cluster allows, or whose slew at
-# the slow corner passes the clock slew limit, gets copies of its buffer,
-# each beside its share of the sinks. A buffer inside the tree that drives
-# more than the fanout limit is copied in place.
+# region keeps to that region's cluster size. A leaf that drives more
+# sinks than its cluster allows gets copies of its buffer, each beside its
+# share of the sinks, and so does a leaf or level buffer whose slew at the
+# slow corner passes the clock slew limit. Gate drivers, taps and trunk
+# repeaters stay beside what feeds them. A buffer inside the tree that
+# drives more than the fanout limit is copied in place.
 set ::clock_tree_built 1
 read_sdc flow/constraints/kpsd_func.sdc
 for {set pass 0} {$pass < 4} {incr pass} {
@@ -241,11 +256,13 @@ for {set pass 0} {$pass < 4} {incr pass} {
             }
         }
         set count [expr {([llength $loads] + $limit - 1) / $limit}]
-        if {$leaf && $count == 1 && [llength $loads] > 1 && [worst_slew $loads] > $clock_slew_limit} {
+        set slow_edge [expr {($leaf || [string match clkbuf_level_* [[$driver getInst] getName]]) && $count == 1
+            && [llength $loads] > 1 && [worst_slew $loads] > $clock_slew_limit}]
+        if {$slow_edge} {
             set count 2
         }
         if {$count > 1} {
-            split_driver $driver [split_groups $loads $count] $leaf
+            split_driver $driver [split_groups $loads $count] [expr {$leaf || $slow_edge}]
             incr splits
         }
     }
@@ -257,14 +274,24 @@ for {set pass 0} {$pass < 4} {incr pass} {
 detailed_placement
 
 # register skew
-# Buffers track the tree's own buffers across corners better than delay
-# cells do, so they pad the early groups.
+# Clock gates and ungated leaves, then the lowest level buffers of each
+# tree, then the leaves are padded towards the latest register. At each
+# level, groups far below it take delay cells first, never past it, and
+# buffers then pad them the rest of the way. A delay cell gives a
+# tenth of a buffer pad's power for each nanosecond, and its delay scales
+# between corners nearly as the tree's buffers do.
 unset_timing_derate
 set pad [[ord::get_db] findMaster $clock_pad_buffer]
 set after {detailed_placement; estimate_parasitics -placement}
 foreach port {clk reg_clk} {
-    set target [balance_groups $port [register_groups $port gates] $pad $clock_pad_delay {} $after {} $clock_pad_reach]
-    balance_groups $port [register_groups $port leaves] $pad $clock_pad_delay {} $after $target $clock_pad_reach
+    set target {}
+    foreach level {gates levels leaves} {
+        foreach {cell delay} $clock_coarse_cells {
+            set target [balance_groups $port [register_groups $port $level] [[ord::get_db] findMaster $cell] $delay {} $after $target]
+        }
+        set reach [expr {$level eq "levels" ? 0.0 : $clock_pad_reach}]
+        set target [balance_groups $port [register_groups $port $level] $pad $clock_pad_delay {} $after $target $reach]
+    }
 }
 detailed_placement
 
@@ -299,7 +326,7 @@ foreach {channel units} $channel_macros {
     set tap [odb::dbInst_create $block $tap_master clkbuf_macro_$channel]
     set tap_net [odb::dbNet_create $block clknet_macro_$channel]
     $tap_net setSigType CLOCK
-    [$tap findITerm A] connect [repeat_line $feed $feed_point $tap_point $tap_master clkbuf_macro_trunk_$channel $macro_repeat_step]
+    [$tap findITerm A] connect [repeat_line $feed $feed_point $tap_point $tap_master clkbuf_macro_trunk_$channel $trunk_repeat_step]
     [$tap findITerm X] connect $tap_net
     place_at $tap $tap_point
     set feed $tap_net
@@ -395,6 +422,21 @@ foreach net [$block getNets] {
 }
 puts $report "leaf clusters by sinks: [lsort -integer -stride 2 -index 0 $sizes]"
 puts $report "largest labeler leaf: $labeler_most sinks; largest clock fanout: $most"
+set worst 0.0
+set worst_pin ""
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach term [net_loads $net] {
+        set slew [get_property [term_pin $term] slew_max_rise]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name [term_pin $term]]
+        }
+    }
+}
+puts $report [format "worst clock slew, slow corner: %.3f ns at %s" $worst $worst_pin]
 set cells {}
 foreach inst [$block getInsts] {
     if {[regexp {^clk(buf|pad|load|dly)|^delaybuf|_delay[0-9]+$} [$inst getName]]} {

@@ -68,16 +68,20 @@ set labeler_leaf_sinks 6
 # buffers of their own, each within this spread (width plus height, in
 # microns), so that no clock pin hangs at the end of a long branch.
 set leaf_span 150.0
-set clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_16
-set clock_buffer_distance 300.0
-set gate_cluster_diameter 300.0
+set clock_level_buffer sg13g2_buf_8
+set clock_leaf_buffer sg13g2_buf_4
+set clock_fanout 8
+set trunk_repeat_step 500.0
+set early_gate_registers 256
+set early_gate_buffer sg13g2_buf_8
 # Leaf slew is judged on placement estimates, which routed leaves exceeded
 # by half, so the limit here is well below the 150 ps that the clock pins
 # must meet at the typical corner.
 set clock_slew_limit 0.09
-set clock_pad_buffer sg13g2_buf_4
+set clock_pad_buffer sg13g2_buf_2
 set clock_pad_delay 0.2
+set clock_coarse_cells {sg13g2_dlygate4sd3_1 0.56 sg13g2_dlygate4sd1_1 0.20}
 # the fraction of a pad's step by which a group may pass its target in the
 # clock-tree and global-route stages; the round on the routed database,
 # which balances last, keeps every group below it
