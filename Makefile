@@ -208,7 +208,8 @@ signoff: $(BUILD_DIR)/6_final.gds views
 	$(MAKE) check-lead LEAD_DB=$(BUILD_DIR)/6_final.odb LEAD_SPEF='$(VIEW_DIR)/kpsd_{corner}.spef'; final=$$?; \
 	$(MAKE) check-clock CLOCK_DB=$(BUILD_DIR)/5_cts.odb; tree_clock=$$?; \
 	$(MAKE) check-clock CLOCK_DB=$(BUILD_DIR)/6_final.odb CLOCK_SPEF='$(VIEW_DIR)/kpsd_{corner}.spef'; final_clock=$$?; \
-	test $$verdict -eq 0 -a $$checks -eq 0 -a $$tree -eq 0 -a $$final -eq 0 -a $$tree_clock -eq 0 -a $$final_clock -eq 0
+	$(MAKE) clock-power; power=$$?; \
+	test $$verdict -eq 0 -a $$checks -eq 0 -a $$tree -eq 0 -a $$final -eq 0 -a $$tree_clock -eq 0 -a $$final_clock -eq 0 -a $$power -eq 0
 
 # clock power by part of the tree
 # POWER_TABLE names sign-off's power per instance, which the report takes
