@@ -290,7 +290,10 @@ wire figures from the technology LEF.
        only leaves had a span and a slew rule.
      - moderate
      - Any tree buffer whose slew at the slow corner passes 90 ps with
-       estimated wires is split, with each copy at the centre of its loads.
+       estimated wires takes the sg13g2_buf_16 in place. Splitting it, with
+       each copy moved to the centre of its loads, was tried first and left
+       510 ps at a copy's input, because the net that fed the copies grew
+       longer.
      - clock-tree stage log (split passes); sign-off electrical
    * - C4
      - With the last delay cell of a leg driving 900 um of wire, the SRAM

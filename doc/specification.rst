@@ -812,7 +812,8 @@ centre. The loads of a net are then grouped by place under sg13g2_buf_8
 buffers, level by level, until the net drives at most 8 loads. A clock
 gate drives one sg13g2_buf_8 beside it, and that buffer drives the gate's
 tree. A leaf whose slew at the slow corner passes 90 ps with estimated wires
-is split in two.
+is split in two, and any other buffer of the tree that passes it takes a
+sg13g2_buf_16 in place.
 
 The tree is not balanced as it is built. Every register group is padded up
 to the latest one in two steps, and neither step passes it. A clock gate's
@@ -839,7 +840,8 @@ Clock power
 The clock network draws its power mostly in its many small buffers, so the
 tree is sized for the load that each buffer drives: a sg13g2_buf_16 only at
 the root, on the trunks and taps and on the spine runs to channel buffers, a
-sg13g2_buf_8 at each clock gate and tree level, and a sg13g2_buf_4 at each
+sg13g2_buf_8 at each clock gate and tree level unless its load needs more,
+and a sg13g2_buf_4 at each
 leaf. The table gives the clock network's power at the typical corner,
 estimated from placement at the clock-tree stage, as each change was added.
 Runs t1 to t6 are the clock-tree trials on release 1.0's placement

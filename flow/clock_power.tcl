@@ -67,7 +67,7 @@ set groups {
     root    "root and trunks"       {^clkbuf_(root_clk|root_reg_clk|trunk_branch|trunk_[0-9]+|trunk_[A-Z]+_[0-9]+)$}
     tap     "channel taps"          {^clkbuf_tap_[A-Z]+$}
     early   "early gate feeds"      {^clkbuf_early_[0-9]+(_line_[0-9]+)?$}
-    channel "channel buffers"       {^clkbuf_channel_[0-9]+(_line_[0-9]+)?$}
+    channel "channel buffers"       {^clkbuf_channel_[0-9]+(_line_[0-9]+|_run_[0-9]+|_entry)?$}
     macro   "macro trunk and taps"  {^clkbuf_macro_([A-Z]+|trunk_[A-Z]+_[0-9]+)$}
     leg     "macro legs"            {^clkbuf_macro_[A-Z]+_(west|east)_[0-9]+(_line_[0-9]+|_delay_[0-9]+)?$}
     gate    "clock gates"           {}

@@ -126,9 +126,10 @@ detailed_placement
 # reroute took that net round through the spine (0.15 ns late in r07). The
 # registers of a gate that lie in another channel than the gate, the
 # spine's included, hang on a buffer of their own in the spine at that
-# channel's height, and the tree builder works below it. The spine run to
-# that buffer is repeated at the trunk's step, because a slow edge at its
-# end made the far registers late at the fast corner alone.
+# channel's height, and the tree builder works below it. The run to that
+# buffer enters the spine through a buffer at the gate's height, and both
+# legs are repeated at the trunk's step, because a slow edge at its end
+# made the far registers late at the fast corner alone.
 proc channel_of {term} {
     global channel_middles
     lassign [$term getAvgXY] found x y
@@ -165,9 +166,16 @@ foreach inst [$block getInsts] {
             $term disconnect
             $term connect $buffer_net
         }
-        set start [list $spine_x [lindex [centre [list [$inst findITerm GCLK]]] 1]]
+        set gate_point [centre [list [$inst findITerm GCLK]]]
+        set corner [list $spine_x [lindex $gate_point 1]]
         set point [list $spine_x [dict get $channel_middles $channel]]
-        [$buffer findITerm A] connect [repeat_line $gate_net $start $point $tap_master ${name}_line $trunk_repeat_step]
+        set entry [odb::dbInst_create $block $tap_master ${name}_entry]
+        set entry_net [odb::dbNet_create $block clknet_[string range $name 7 end]_entry]
+        $entry_net setSigType CLOCK
+        [$entry findITerm A] connect [repeat_line $gate_net $gate_point $corner $tap_master ${name}_run $trunk_repeat_step]
+        [$entry findITerm X] connect $entry_net
+        place_at $entry $corner
+        [$buffer findITerm A] connect [repeat_line $entry_net $corner $point $tap_master ${name}_line $trunk_repeat_step]
         [$buffer findITerm X] connect $buffer_net
         place_at $buffer $point
         lappend gate_nets [$buffer_net getName]
@@ -207,10 +215,11 @@ foreach inst [$block getInsts] {
 # buffer, each beside a cluster of them. A leaf with a sink in the labeler
 # region keeps to that region's cluster size. A leaf that drives more
 # sinks than its cluster allows gets copies of its buffer, each beside its
-# share of the sinks, and so does a leaf or level buffer whose slew at the
-# slow corner passes the clock slew limit. Gate drivers, taps and trunk
-# repeaters stay beside what feeds them. A buffer inside the tree that
-# drives more than the fanout limit is copied in place.
+# share of the sinks, and so does a leaf whose slew at the slow corner
+# passes the clock slew limit. Any other buffer of the tree that passes it
+# takes the root's size in place, since copies moved towards their loads
+# lengthened the net that feeds them. A buffer inside the tree that drives
+# more than the fanout limit is copied in place.
 set ::clock_tree_built 1
 read_sdc flow/constraints/kpsd_func.sdc
 for {set pass 0} {$pass < 4} {incr pass} {
@@ -256,13 +265,17 @@ for {set pass 0} {$pass < 4} {incr pass} {
             }
         }
         set count [expr {([llength $loads] + $limit - 1) / $limit}]
-        set slow_edge [expr {($leaf || [string match clkbuf_level_* [[$driver getInst] getName]]) && $count == 1
-            && [llength $loads] > 1 && [worst_slew $loads] > $clock_slew_limit}]
-        if {$slow_edge} {
+        set slow_edge [expr {$count == 1 && [llength $loads] > 1 && [worst_slew $loads] > $clock_slew_limit}]
+        if {$slow_edge && !$leaf && [[[$driver getInst] getMaster] getName] ne $clock_root_buffer} {
+            replace_cell [[$driver getInst] getName] $clock_root_buffer
+            incr splits
+            continue
+        }
+        if {$slow_edge && $leaf} {
             set count 2
         }
         if {$count > 1} {
-            split_driver $driver [split_groups $loads $count] [expr {$leaf || $slow_edge}]
+            split_driver $driver [split_groups $loads $count] $leaf
             incr splits
         }
     }
