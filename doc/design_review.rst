@@ -335,7 +335,7 @@ wire figures from the technology LEF.
      - The section now gives the depths.
      - specification
    * - C9
-     - The power table's cell count fell from run t4 to t5 although t5 adds
+     - The power table's cell count fell from run t10 to t11 although t11 adds
        delay cells at the lowest level.
      - note
      - The section now says why: one delay at a lowest-level buffer moves

@@ -844,7 +844,7 @@ sg13g2_buf_8 at each clock gate and tree level unless its load needs more,
 and a sg13g2_buf_4 at each
 leaf. The table gives the clock network's power at the typical corner,
 estimated from placement at the clock-tree stage, as each change was added.
-Runs t1 to t6 are the clock-tree trials on release 1.0's placement
+Runs t1 to t15 are the clock-tree trials on release 1.0's placement
 (``runs/r15_clock_trials.rst``). The figures of the release runs are in
 their records.
 
@@ -862,29 +862,29 @@ their records.
    * - the tool's tree builder with sg13g2_buf_8 branches and sg13g2_buf_4 leaves, sg13g2_buf_2 pads
      - 5,205
      - 26.9 mW
-     - t1
+     - t3
    * - and the trunk at 500 um steps, early clock for gates of over 256 registers
      - 4,360
      - 24.2 mW
-     - t2
+     - t5
    * - own clustering tree, delay cells before pads
      - 4,024
      - 18.2 mW
-     - t3
+     - t8
    * - and channel buffers for spine registers, repeated spine runs
      - 5,428
      - 20.8 mW
-     - t4
+     - t10
    * - and delay cells and pads at the lowest tree level too
      - 3,281
      - 17.3 mW
-     - t5
+     - t11
 
-Run t5 needs far fewer cells than t4 because a delay at a lowest-level
-buffer moves its leaves together, where t4 padded each leaf alone. The
+Run t11 needs far fewer cells than t10 because a delay at a lowest-level
+buffer moves its leaves together, where t10 padded each leaf alone. The
 repeated spine runs cost pads but brought the fast corner's skew from
 0.307 ns to 0.216 ns. Leaves of four sinks or fewer on a sg13g2_buf_2 were
-tried in run t6 and gave 17.6 mW, because more of them passed the leaf slew limit and
+tried in run t12 and gave 17.6 mW, because more of them passed the leaf slew limit and
 were split. Wider clock wires on the upper layers were not used, since each
 trunk stage spends most of its delay in the cell.
 
