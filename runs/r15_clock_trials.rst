@@ -174,8 +174,9 @@ run from a gate to the spine (t14). The gate's run then enters the spine
 through a buffer at the gate's height, so that no leg of it is longer than
 the trunk's step (t15, and run r16). Its worst slew inside the tree is then
 244 ps at the slow corner, at the input of a level buffer that a tap drives
-with five others sized up for their own loads; every register clock pin
-stays within the leaf rule.
+with five others sized up for their own loads. The worst slew at a clock
+pin of a register or gate is 90 ps at the slow corner with estimated
+wires.
 
 What was not checked
 --------------------
