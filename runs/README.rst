@@ -154,3 +154,21 @@ decided something are beside this table.
      - 0
      - clean (sign-off DRC, with the extra rules in the recorded runs)
      - 932,961 (base), 934,049 (8-connectivity)
+   * - `t1 to t15 <r15_clock_trials.rst>`_
+     - clock-tree stage alone on r14's placement, commits 3356762 to 2a67cae
+     - clock tree (t8 and t11 to global route); trials of release 1.1's clock tree
+     - +0.384 to +0.588 (clock-tree stage, estimates)
+     - 0.00
+     - +0.108 to +0.131, fast (clock-tree stage)
+     - not routed
+     - not routed
+     - not reported (clock cells only)
+   * - `r16 <r16_clock_power.rst>`_
+     - 2a67cae
+     - make signoff from a clean checkout: sign-off FAIL on rebuilt views, the setup goal and the record; every own check passes; clock power 21.7 mW, total 150.3 mW
+     - +0.006
+     - 0.00
+     - +0.041, fast
+     - 0
+     - clean (sign-off DRC, with the extra rules)
+     - 883,845
