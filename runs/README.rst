@@ -157,9 +157,9 @@ decided something are beside this table.
    * - `t1 to t15 <r15_clock_trials.rst>`_
      - clock-tree stage alone on r14's placement, commits 3356762 to 2a67cae
      - clock tree (t8 and t11 to global route); trials of release 1.1's clock tree
-     - +0.384 to +0.588 (clock-tree stage, estimates)
+     - +0.367 to +0.588 (clock-tree stage, estimates)
      - 0.00
-     - +0.108 to +0.131, fast (clock-tree stage)
+     - +0.098 to +0.137, fast (clock-tree stage)
      - not routed
      - not routed
      - not reported (clock cells only)
