@@ -55,7 +55,8 @@ says otherwise; release run r14 reproduced every figure.
 
 The figures come from run r12, the flow and sign-off of commit 01302c1 on
 the RTL of commit 6b53822. Sign-off's timing is the flat timing of the
-block, since the design is one level. `signoff/pending` is empty.
+block, since the design is one level. For release 1.1, `tb/pending` lists
+the base's setup goal and its record as open (run r16).
 
 8-connectivity revision, run r13 on r12's final database
 (`runs/r13_eco8.rst`); release run r14 reproduced every figure:
@@ -86,6 +87,38 @@ with the flow's fixed thread counts, are the start of the 8-connectivity
 revision. From here on a change to the base layout needs a reason from a
 report, a review or a failing test, and the flow scripts that build the
 base revision are changed only for such a reason.
+
+Release 1.1 changes the base's clock-tree stage for such reasons: the
+clock power report of release 1.0's final database (`make clock-power`,
+`runs/r15_clock_trials.rst`) and the review of the new clock structure
+(`doc/design_review.rst`, C1 to C9). Pins, pin order, outline, macro
+places and the LEF stay as released, and release 1.0 stays buildable from
+commit 61d7ac1.
+
+## Release 1.1 (in progress)
+
+Release 1.1 recovers clock power with a new clock tree below the taps
+(specification, Clocking and Clock power). Its first full build, run r16
+at commit 2a67cae (`runs/r16_clock_power.rst`), against the goals that
+`signoff/kpsd.toml` sets for this release:
+
+| goal | release 1.0 (r12) | r16 | met |
+|---|---|---|---|
+| clock power at most 25.0 mW | 39.4 mW | 21.7 mW | yes |
+| total power at most 155 mW | 168.2 mW | 150.3 mW | yes |
+| setup slack at the slow corner at least +0.100 ns | +0.016 ns | +0.006 ns | no |
+| hold met, slow and fast | +0.166 / +0.033 ns | +0.190 / +0.041 ns | yes |
+| skew at most 0.30 ns, slow / fast (final) | 0.231 / 0.170 ns | 0.153 / 0.106 ns | yes |
+| insertion at most 4.3 ns slow, 2.3 ns fast (final) | 3.793 / 1.687 ns | 3.186 / 1.426 ns | yes |
+| macro lead 1.0 to 1.4 ns slow, 0.45 ns fast (final) | 1.152 to 1.395 / 0.499 ns | 1.134 to 1.367 / 0.513 ns | yes |
+
+Sign-off of r16 failed on the setup goal, on the rebuilt Liberty and SDC
+views (now committed from r16) and on the record of release 1.0, which the
+release run rewrites; every own check passed. The setup miss is the
+labeler's slot clock gate's enable, whose registers in other channels sit
+three stages deeper behind the gate than its local ones. The
+8-connectivity revision on r16's database and `signoff run --release` have
+not been run for release 1.1.
 
 ## Status
 
@@ -119,28 +152,40 @@ Closed:
   each, and every own check; `runs/signoff.csv` holds each revision's
   figures under its own name (`kpsd-base`, `kpsd-eco`)
 
-Open (known weaknesses, none of them failing a check):
-- setup at the slow corner keeps only +0.016 ns at one endpoint (the
-  labeler's north label, loaded from the flag delay's odd-line flag through
-  repair buffers); the round on the routed database repairs to 0.1 ns and
-  its full reroute takes up to 85 ps back
+Closed for release 1.1 so far:
+- the clock power report by part of the tree, clock and channel
+  (`make clock-power`, run at the end of `make signoff`), whose sum equals
+  sign-off's clock power on r14 and r16
+- the new clock tree and its review (`doc/design_review.rst`, C1 to C9),
+  built in r16 with 21.7 mW of clock power
+- the legs' tuner in the round judges a step back to cells that a leg has
+  had by the margin measured there; in r16 it stopped after two passes,
+  where r12's toggled one delay cell for all 32
+- the stages' stamps hold paths relative to the checkout, so a build folder
+  taken to another checkout of the same commit reruns no stage
+- `make digests` writes the SHA-256 of every stage database, netlist and
+  view of both revisions, for the release records
+
+Open:
+- release 1.1 is not declared: the setup goal of +0.100 ns is missed in r16
+  (+0.006 ns at the slot gate's enable, the first of the three attempts
+  that a miss needs), the 8-connectivity revision has not been built on the
+  new base, and no release run has been made
+- a placement fix for the flag delay's odd-line flag and the merge table's
+  index nets (release 1.0's worst path) was tried up to global route on
+  release 1.0's tree and is not in the flow; its root buffer drives ten
+  loads, over the fanout limit
 - the round's full reroute moves clock arrivals and leads by up to about
-  40 ps; keeping the clock wires through it failed in the router (r10's
-  record), so the round leaves margin instead
-- the legs' tuner in the round can toggle one delay cell between two
-  sizes until its pass limit (r12); the result stays within its guard
+  40 ps and took 0.119 ns of setup back in r16; keeping the clock wires
+  through it failed in the router (r10's record)
 - metal density: the block has no fill and sign-off's DRC does not check
   density; every layer is below the kit's minimum and is left to the chip's
   fill (integration notes)
 - two mutants that survive in both revisions; both change only values that
   no port can see (E1's row above the image, and a capture enable that the
   reset holds)
-- the clock tree's power rose from 32.4 mW in r05 to 39.4 mW with the pad
-  buffers of the leaf-by-leaf balancing
-- the stages' stamps hash the RTL by its absolute path, so a checkout at
-  another path synthesizes again; in r14 the new netlist differed from
-  r12's only in its source-path attributes, and every later database came
-  out the same
+- the synthesis netlist names the checkout's path in its source attributes,
+  so its digest matches only a run from the same path
 - in the 8-connectivity revision the seven new flip-flops join their
   nearest chains, which then differ by up to 7 flip-flops (1,052 to 1,059);
   the specification allows 8 there and 1 in the base
@@ -148,6 +193,10 @@ Open (known weaknesses, none of them failing a check):
   estimate of 29,000 cells, so it would not catch a doubling of the logic
 - at a release of over 10,000 cells sign-off's DRC leaves out the kit's
   extra rules; r14's recorded runs before the releases ran them and passed
+- the worst slew inside the new tree is 244 ps at the slow corner, at a
+  level buffer's input; register clock pins stay at 90 ps or less there
+  (clock-tree stage estimates) and at 60 ps at the typical corner in
+  sign-off
 
 ## Tools and commands
 
