@@ -13,7 +13,18 @@ and 32 checks) and every own check, and ``signoff run signoff/kpsd.toml
 --release`` and ``signoff run signoff/kpsd.toml -D variant=eco --release``
 then passed on that build with nothing open. The databases of r14 equal
 those of r12 and r13 byte for byte, so the earlier records stand for its
-figures. Commits after 61d7ac1 change only records and documents.
+figures. Release 1.0 stays buildable from commit 61d7ac1.
+
+Release 1.1, in preparation, changes the clock tree of the base revision to
+recover clock power, with the abstract unchanged: pins, pin order, outline,
+macro places and the LEF stay as in release 1.0, and only the Liberty and
+SDC views change. Its first full build, run r16 (``runs/r16_clock_power.rst``),
+draws 21.7 mW in the clock network and 150.3 mW in all in the bench
+workload, against 39.4 and 168.2 mW in release 1.0, with a clk insertion
+delay of 3.03 to 3.19 ns at the slow corner and 1.32 to 1.43 ns at the fast
+corner (3.56 to 3.79 and 1.52 to 1.69 ns in release 1.0). It is not yet a
+release: its setup slack at the slow corner is +0.006 ns against the
+release's goal of +0.100 ns.
 
 Revisions
 ---------
