@@ -147,6 +147,19 @@ Not run or not passed
   route (+0.917 ns on the north label paths, against +0.689 ns), but not
   combined with this tree and not routed; its root buffer drives ten loads,
   over the fanout limit.
-- ``signoff run --release`` was not run. The 8-connectivity revision's
-  build on this run's final database is recorded in the run table once it
-  ends.
+- ``signoff run --release`` was not run.
+
+8-connectivity revision
+-----------------------
+
+``make signoff-eco`` on this run's base database, with ``flow/eco8.tcl``
+unchanged: ``SIGNOFF FAIL kpsd-eco (not signed off): 30 passed; failed:
+rebuilt, goals, record; not applicable: levels``. The frozen check, the
+equivalence, DRC and LVS passed; 66 cells added and 3 moved (``eco_cells``
+69 of 300). The failures: the revision's Liberty and SDC views differ from
+release 1.0's (committed from this run, the LEF and pin order unchanged);
+``setup_slack_ns: 0.021287 (at least 0.1)``; and release 1.0's record of the
+revision (area 885,102 um\ :sup:`2`, power 150.1 mW, setup +0.021 ns,
+``eco_cells`` 69 against 61). Clock power 21.7 mW, hold +0.050 ns at the fast
+corner, skew 0.169 ns at the slow corner. The own checks of ``make
+checks-eco`` were still running at the end of the record.

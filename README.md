@@ -56,7 +56,7 @@ says otherwise; release run r14 reproduced every figure.
 The figures come from run r12, the flow and sign-off of commit 01302c1 on
 the RTL of commit 6b53822. Sign-off's timing is the flat timing of the
 block, since the design is one level. For release 1.1, `tb/pending` lists
-the base's setup goal and its record as open (run r16).
+both revisions' setup goal and record as open (run r16).
 
 8-connectivity revision, run r13 on r12's final database
 (`runs/r13_eco8.rst`); release run r14 reproduced every figure:
@@ -117,8 +117,10 @@ views (now committed from r16) and on the record of release 1.0, which the
 release run rewrites; every own check passed. The setup miss is the
 labeler's slot clock gate's enable, whose registers in other channels sit
 three stages deeper behind the gate than its local ones. The
-8-connectivity revision on r16's database and `signoff run --release` have
-not been run for release 1.1.
+8-connectivity revision, built by its unchanged script on r16's base
+database, fails sign-off in the same three ways (setup +0.021 ns; 69 cells
+added or moved; clock power 21.7 mW, total 150.1 mW). `signoff run
+--release` has not been run for release 1.1.
 
 ## Status
 
@@ -169,8 +171,7 @@ Closed for release 1.1 so far:
 Open:
 - release 1.1 is not declared: the setup goal of +0.100 ns is missed in r16
   (+0.006 ns at the slot gate's enable, the first of the three attempts
-  that a miss needs), the 8-connectivity revision has not been built on the
-  new base, and no release run has been made
+  that a miss needs), in both revisions, and no release run has been made
 - a placement fix for the flag delay's odd-line flag and the merge table's
   index nets (release 1.0's worst path) was tried up to global route on
   release 1.0's tree and is not in the flow; its root buffer drives ten
