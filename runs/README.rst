@@ -165,7 +165,7 @@ decided something are beside this table.
      - not reported (clock cells only)
    * - `r16 <r16_clock_power.rst>`_
      - 2a67cae
-     - make signoff and make signoff-eco from a clean checkout: sign-off FAIL in both revisions on rebuilt views, the setup goal and the record; every own check of the base passes; clock power 21.7 mW, total 150.3 mW
+     - make signoff and make signoff-eco from a clean checkout: sign-off FAIL in both revisions on rebuilt views, the setup goal and the record; every own check passes in both; clock power 21.7 mW, total 150.3 mW
      - +0.006 (base), +0.021 (8-connectivity)
      - 0.00
      - +0.041, fast

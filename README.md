@@ -119,7 +119,8 @@ labeler's slot clock gate's enable, whose registers in other channels sit
 three stages deeper behind the gate than its local ones. The
 8-connectivity revision, built by its unchanged script on r16's base
 database, fails sign-off in the same three ways (setup +0.021 ns; 69 cells
-added or moved; clock power 21.7 mW, total 150.1 mW). `signoff run
+added or moved; clock power 21.7 mW, total 150.1 mW) and passes every own
+check. `signoff run
 --release` has not been run for release 1.1.
 
 ## Status
