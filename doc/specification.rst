@@ -794,13 +794,22 @@ instead, through a buffer of its own beside the gate and a run along the
 channel repeated at the trunk's step. Its own tree is one or two levels
 deeper than that of most gates, which have 64 registers or fewer and need
 no level at all. The registers of a clock
-gate that lie in another channel than the gate, the spine's included, hang
-on a buffer of their own in the spine at that channel's height. The run from
+gate that lie in another channel than the gate hang on a buffer of their
+own in the spine at that channel's height. The run from
 the gate to that buffer is repeated at the trunk's step, and such a gate
 drives it with a sg13g2_buf_16. No clock net then crosses a macro row. A net
 that did was routed round through the spine, at up to three times its
 length, because the macros block Metal1 to Metal4 and Metal5 runs east to
-west.
+west. Registers in the spine itself cross no macro row to reach the gate,
+so those that lie between the middles of the two channels next to the
+gate's stay on the gate's own tree. On a channel buffer at the channel's
+middle they came three stages deeper behind the gate than its near
+registers (0.45 ns at the slow corner behind the labeler's slot gate in run
+r16), the near ones were padded behind the gate to match, and the gate's
+clock then came 1.87 ns ahead of the registers that launch its enable,
+which cost that enable the setup goal. Kept on the gate's tree, they put
+the slot gate's clock 1.15 ns ahead of them at the clock-tree stage
+(trial t17 on run r16's placement).
 
 Below the taps, the gates and the channel buffers, the tree is built by
 the flow's own clustering rather than by the tool's tree builder, whose
@@ -1061,13 +1070,17 @@ All budgets are at the slow corner (1.08 V, 125 C) with 5% OCV.
      - ``set_max_delay`` 8.0 ns, hold removed
      - the lesser clock period less margin
 
-The flow's timing repair aims at 0.05 ns of setup slack and 0.05 ns of hold
-slack at both corners after the clock tree and after global routing, and at
-0.1 ns of setup slack and 0.05 ns of hold slack in the round on the routed
-database, where it reads the extracted wires. The round reroutes every
-net after its repair, which moved the labeler's worst paths by 54 ps in
-run r09 and its north-label path by 84 ps in run r12, which kept
-+0.016 ns; the margin has covered the change in both, with little to
-spare. Capacitance and slew are
+The flow's timing repair aims at 0.2 ns of setup slack and 0.05 ns of hold
+slack at both corners after the clock tree, after global routing and in the
+8-connectivity revision's script, and at 0.25 ns of setup slack and 0.05 ns
+of hold slack in the round on the routed database, where it reads the
+extracted wires. The setup goal is +0.1 ns on the final database. The
+round reroutes every net after its repair, which moved the labeler's
+worst paths by 54 ps in run r09, its north-label path by 84 ps in run r12
+and the labeler's slot gate enable by 0.119 ns in run r16, where a round
+that aimed at 0.1 ns left +0.006 ns. The incremental routes that follow
+the repair at global routing took up to 0.12 ns back (trial t18), and the
+revision's reroute of its changed nets 38 ps (run r16). Release 1.0 aimed
+at 0.05 ns after the tree and global routing and 0.1 ns in the round. Capacitance and slew are
 repaired to 20% and 10% inside their limits, because the macro pins'
 nets came out of the last reroute up to 13% over the estimates.

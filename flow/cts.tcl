@@ -58,7 +58,9 @@ foreach port {clk reg_clk} {
 # the same number of repeaters, so the taps come close in time, and the
 # tree builder works below the taps only.
 set west_box [[find_macro u_lb_e1_e2] getBBox]
-set spine_x [expr {([$west_box xMax] + [[[find_macro u_flag_delay] getBBox] xMin]) / 2}]
+set spine_low [$west_box xMax]
+set spine_high [[[find_macro u_flag_delay] getBBox] xMin]
+set spine_x [expr {($spine_low + $spine_high) / 2}]
 set tap_master [[ord::get_db] findMaster $clock_root_buffer]
 set early_master [[ord::get_db] findMaster $early_gate_buffer]
 set channel_middles {}
@@ -130,6 +132,13 @@ detailed_placement
 # buffer enters the spine through a buffer at the gate's height, and both
 # legs are repeated at the trunk's step, because a slow edge at its end
 # made the far registers late at the fast corner alone.
+# A register in the spine itself crosses no macro row to reach the gate,
+# so one that lies between the middles of the channels next to the gate's
+# stays on the gate's own tree. On a channel buffer, at that channel's
+# middle, such registers came three stages deeper behind the gate than
+# its near ones (0.45 ns at the slow corner behind the labeler's slot gate
+# in r16), and the near ones were padded behind the gate to match, which
+# came off the time of the gate's enable.
 proc channel_of {term} {
     global channel_middles
     lassign [$term getAvgXY] found x y
@@ -150,13 +159,29 @@ foreach inst [$block getInsts] {
     set gate_net [[$inst findITerm GCLK] getNet]
     lappend gate_nets [$gate_net getName]
     set gate_channel [channel_of [$inst findITerm CLK]]
-    set far {}
-    foreach term [net_loads $gate_net] {
-        set channel [channel_of $term]
-        if {$channel ne $gate_channel} {
-            dict lappend far $channel $term
+    set gate_middle [dict get $channel_middles $gate_channel]
+    set below -Inf
+    set above Inf
+    foreach middle [dict values $channel_middles] {
+        if {$middle < $gate_middle && $middle > $below} {
+            set below $middle
+        }
+        if {$middle > $gate_middle && $middle < $above} {
+            set above $middle
         }
     }
+    set far {}
+    set spine_kept 0
+    foreach term [net_loads $gate_net] {
+        set channel [channel_of $term]
+        lassign [$term getAvgXY] found x y
+        if {$channel ne $gate_channel && !($x > $spine_low && $x < $spine_high && $y > $below && $y < $above)} {
+            dict lappend far $channel $term
+        } elseif {$channel ne $gate_channel} {
+            incr spine_kept
+        }
+    }
+    puts "[$inst getName]: [llength [net_loads $gate_net]] registers, [tcl::mathop::+ 0 {*}[lmap {c t} $far {llength $t}]] on channel buffers, $spine_kept of other channels in the spine on the gate's tree"
     dict for {channel terms} $far {
         set name [fresh_name clkbuf_channel]
         set buffer [odb::dbInst_create $block $tap_master $name]

@@ -132,10 +132,16 @@ set reroute_delay_cells {
 # the slew limits.
 set cap_margin 20
 set slew_margin 10
-set setup_margin 0.05
+# The setup goal is +0.1 ns on the final database. The repairs after the
+# tree, after global routing and in the 8-connectivity revision's script aim
+# at 0.2 ns: the revision's own reroute of its changed nets took 38 ps
+# (+0.059 to +0.021 ns in run r16), and the incremental routes after the
+# global-route repair took up to 0.12 ns (trial t18).
+set setup_margin 0.2
 # The round on the routed database reroutes every net after its repair,
-# which took 54 ps from the labeler's waiting-vector paths in run r09.
-set reroute_setup_margin 0.1
+# which took 54 ps from the labeler's waiting-vector paths in run r09 and
+# 0.119 ns from the slot gate's enable in run r16, so it aims at 0.25 ns.
+set reroute_setup_margin 0.25
 set removal_delay_cell sg13g2_dlygate4sd3_1
 set hold_margin 0.05
 set max_data_slew 0.75
