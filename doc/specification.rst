@@ -809,7 +809,7 @@ r16), the near ones were padded behind the gate to match, and the gate's
 clock then came 1.87 ns ahead of the registers that launch its enable,
 which cost that enable the setup goal. Kept on the gate's tree, they put
 the slot gate's clock 1.15 ns ahead of them at the clock-tree stage
-(trial t17 on run r16's placement).
+(trial t17 on run r16's placement, ``runs/r17_setup_trials.rst``).
 
 Below the taps, the gates and the channel buffers, the tree is built by
 the flow's own clustering rather than by the tool's tree builder, whose
