@@ -90,9 +90,13 @@ see 0.38 to 0.48 ns of slew at the slow corner with placement estimates
 (t17; r16's worst inside the tree was 0.244 ns). This is within every
 limit that sign-off and the specification set (the kit's maximum
 transition, 150 ps at the registers' clock pins at the typical corner),
-but it is the slowest edge of the tree. Copies of the driver beside it,
-one for each far level buffer, or a repeated run, would bring it back to
-about 0.25 ns; neither was tried.
+but it is the slowest edge of the tree at that stage. On run r17's final
+database, with the slow corner's extracted wires, no clock cell's input
+sees more than 0.240 ns (r16: 0.238 ns), and the three level buffers'
+inputs see 0.208 to 0.240 ns (r17's clock-tree stage reported the same
+0.483 ns as t17); the estimate at the clock-tree stage is the pessimistic
+one here. Copies of the driver beside it, or a repeated run,
+were not tried.
 
 What was not checked
 --------------------
