@@ -186,7 +186,7 @@ DIGEST_VIEWS = $(COMMITTED_VIEWS) kpsd.v
 DIGEST_FILES = $(addprefix $(BUILD_DIR)/,1_synth.v 2_floorplan.odb 3_scan.odb 3_pdn.odb 4_place.odb 5_cts.odb \
         6_grt_clock.odb 6_grt.odb 6_route.odb 6_eco.odb 6_final.odb 6_final.v 6_final.def) \
     $(addprefix $(VIEW_DIR)/,$(DIGEST_VIEWS)) \
-    $(ECO_DIR)/1_synth.v $(addprefix $(ECO_OUT)/,6_eco8_routed.odb 6_eco8.odb 6_final.odb 6_final.v 6_final.def) \
+    $(ECO_DIR)/1_synth.v $(addprefix $(ECO_OUT)/,6_eco8.odb 6_final.odb 6_final.v 6_final.def) \
     $(addprefix $(ECO_OUT)/views/,$(DIGEST_VIEWS))
 .PHONY: digests
 digests:

@@ -1084,12 +1084,16 @@ revision's reroute of its changed nets 38 ps (run r16). In run r17 that
 reroute took the revision's worst path, from the north label to the merge
 table, from +0.213 ns to +0.030 ns, because the placement estimates of the
 nets that the revision rewired read short of their routed wires (114 fF
-estimated, 167 fF routed on one index buffer's net). So a round on the
-routed revision, in a session of its own (``flow/eco8_round.tcl``),
-extracts it, repairs setup to 0.2 ns and hold against the extracted wires
-with the script's own moves, legalizes only the cells that this changes and
-routes their nets again. Inside the script's own session the repair read
-estimates again and found nothing to repair at +0.030 ns. Release 1.0 aimed at 0.05 ns after
+estimated, 167 fF routed on one index buffer's net). So the script then
+extracts the routed revision, repairs setup to 0.2 ns and hold against
+the extracted wires with its own moves, legalizes only the cells that this
+changes and routes their nets again. The resizer is told that the
+parasitics come from the routed wires: left on placement estimates, as
+the script's session had set them, it estimated every net again and found
+nothing to repair at +0.030 ns. The round cannot run in a session of its
+own: the router, given the revision's routed database in a new session,
+stops on off-grid pin access patches that it reads as non-orthogonal
+wires (DRT-1010), as it did in run r10. Release 1.0 aimed at 0.05 ns after
 the tree and global routing and 0.1 ns in the round. Capacitance and slew are
 repaired to 20% and 10% inside their limits, because the macro pins'
 nets came out of the last reroute up to 13% over the estimates.

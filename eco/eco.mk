@@ -70,13 +70,12 @@ endef
 
 eco8: $(ECO_OUT)/6_eco8.odb
 $(ECO_VIEWS)/kpsd_slow.spef: $(ECO_START) ;
-$(eval $(call eco_inputs,eco8,$(ECO_START) $(ECO_VIEWS)/kpsd_slow.spef flow/eco8.tcl flow/eco8_round.tcl $(ROUTE_SCRIPTS) $(CONSTRAINTS)))
+$(eval $(call eco_inputs,eco8,$(ECO_START) $(ECO_VIEWS)/kpsd_slow.spef flow/eco8.tcl $(ROUTE_SCRIPTS) $(CONSTRAINTS)))
 $(eval $(call eco_inputs,final,$(ECO_OUT)/6_eco8.odb flow/final.tcl flow/route_picture.tcl flow/timing_report.tcl flow/timing_summary.tcl))
 $(eval $(call eco_inputs,views,$(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final.gds flow/views.tcl flow/sdc_view.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS)))
 $(ECO_OUT)/6_eco8.odb: $(ECO_OUT)/inputs/eco8.sha256
 	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
 	$(ECO_ENV) $(ECO_TIME) $(OPENROAD) -log $(ECO_OUT)/logs/6_eco8.log flow/eco8.tcl
-	$(ECO_ENV) $(ECO_TIME) $(OPENROAD) -log $(ECO_OUT)/logs/6_eco8_round.log flow/eco8_round.tcl
 
 # final layout, netlist, parasitics and views of the revision, by the base
 # revision's scripts in its own folder

@@ -569,18 +569,109 @@ for {set round 0} {$round < 3 && [check_antennas -report_file $out_dir/reports/e
     detailed_route -output_drc $out_dir/reports/eco8_drc.rpt -droute_end_iter $route_iterations -verbose 1
 }
 
+# repair against the routed wires
+# The placement estimates of the nets that the revision rewired read short
+# of their routed wires: in run r17 the net that the north label's index
+# buffer fanout23339 drives read 114 fF estimated and 167 fF routed, and
+# the revision's worst path, from u_labeler.north_label[3] to the merge
+# table, fell from +0.213 ns to +0.030 ns once routed. So the routed
+# revision is extracted as in the final stage (the slow corner's
+# capacitance up by 12%, the fast corner's down by 12%) and repaired once
+# more with the same moves; the cells that this adds or resizes are
+# legalized with every other cell locked, and their nets are routed again.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out_dir/eco8_typ.spef
+set nominal [open $out_dir/eco8_typ.spef]
+set text [read $nominal]
+close $nominal
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    set spef [open $out_dir/eco8_$corner.spef w]
+    puts -nonewline $spef [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+    close $spef
+    read_spef -corner $corner $out_dir/eco8_$corner.spef
+}
+# This session estimated the parasitics from placement above, and the
+# repair would estimate every net again from placement: inside the script
+# it found no setup violation at +0.030 ns (run r17). The resizer is told
+# that the parasitics now come from the routed wires, so that it keeps the
+# extracted ones and estimates only the nets that it changes.
+est::set_parasitics_src detailed_routing
+read_sdc flow/constraints/kpsd_func.sdc
+set stage eco8_routed
+source flow/timing_summary.tcl
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+set_max_transition $max_data_slew [current_design]
+set routed {}
+foreach inst [$block getInsts] {
+    dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc round_changed {} {
+    global routed
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $routed $name] || [dict get $routed $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+            lappend changed $name
+        }
+    }
+    return $changed
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -max_passes 20
+set room [expr {$cell_limit - $diode_reserve - [llength [$block getInsts]] + [dict size $before]}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent [expr {max(0.0, 100.0 * $room / [llength [$block getInsts]])}]
+set changed [round_changed]
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $changed} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+set touched {}
+foreach name [round_changed] {
+    foreach term [[$block findInst $name] getITerms] {
+        if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] in {SIGNAL CLOCK}} {
+            dict set touched [[$term getNet] getName] 1
+        }
+    }
+}
+set round_rerouted 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr round_rerouted
+    }
+}
+puts $eco_report "round on the routed revision: [llength [round_changed]] cells added or changed, $round_rerouted nets rerouted"
+foreach name [round_changed] {
+    set inst [$block findInst $name]
+    if {[dict exists $routed $name]} {
+        puts $eco_report "round: $name [lindex [dict get $routed $name] 0] to [[$inst getMaster] getName]"
+    } else {
+        puts $eco_report "round: added $name [[$inst getMaster] getName]"
+    }
+}
+global_route -end_incremental
+detailed_route -output_drc $out_dir/reports/eco8_drc.rpt -droute_end_iter $route_iterations -verbose 1
+for {set round 0} {$round < 3 && [check_antennas -report_file $out_dir/reports/eco8_antenna.rpt] > 0} {incr round} {
+    repair_antennas $antenna_diode -iterations 1
+    detailed_route -output_drc $out_dir/reports/eco8_drc.rpt -droute_end_iter $route_iterations -verbose 1
+}
+file delete $out_dir/eco8_typ.spef $out_dir/eco8_slow.spef $out_dir/eco8_fast.spef
+
 filler_placement $fill_cells
 global_connect
 check_placement
-write_db $out_dir/6_eco8_routed.odb
-
-# The base revision's cells, for the count after the round on the routed
-# revision (flow/eco8_round.tcl).
-set listing [open $out_dir/reports/eco8_base_cells.txt w]
-dict for {name cell} $before {
-    puts $listing [list $name {*}$cell]
-}
-close $listing
+write_db $out_dir/6_eco8.odb
 
 # report
 set added_cells 0
