@@ -352,3 +352,16 @@ sg13g2_buf_4 leaf with 8 sinks over 150 um (110 ps slow, 72 ps typical),
 the 8-connectivity revision's labeler leaves going from 6 to 8 sinks
 (110 ps slow) and the trunk's 500 um step, whose wire takes about 10 ps of
 a 0.12 ns stage.
+
+After the review, release 1.1's tree changed once more: a clock gate's
+registers in the spine between the middles of the channels next to the
+gate's stay on the gate's own tree instead of a channel buffer
+(specification, Clocking; trial t17 in ``runs/r17_setup_trials.rst``).
+The review's cases were not worked through again on that change. Run r17
+measures what they covered on both revisions' clock-tree and final
+databases: register skew 0.180 ns slow and 0.220 ns fast at the clock-tree
+stage and 0.165 and 0.121 ns on the base's final database, macro leads of
+1.097 to 1.388 ns slow and 0.523 ns or more fast, hold +0.039 ns at the
+fast corner in both modes, and the 8-connectivity revision's new sinks on
+existing leaves (``check-clock``, ``check-lead``, ``check-eco`` and
+sign-off).

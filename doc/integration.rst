@@ -91,6 +91,12 @@ the crossings above as the only feed points
 chip's TopMetal2 grid must hold its own drop up to those crossings within
 1%.
 
+In the bench workload at the typical corner, sign-off puts the base
+revision at 149.5 mW in release 1.1 (run r17): 105.8 mW in the macros,
+20.8 mW in the clock network, 19.9 mW sequential and 3.0 mW
+combinational; its worst static drop is 0.08% (0.95 mV). Release 1.0 drew
+168.2 mW, 39.4 mW of it in the clock network (run r12).
+
 Clocks and resets
 -----------------
 
@@ -104,21 +110,37 @@ timing is stated against the mean clock arrival at the port registers, so
 the chip's budget uses the insertion delay in the Liberty model.
 
 Clock arrival at the registers, from the clock pin, measured by
-``check-clock`` on the final database of run r12 with its extracted
-wires (minimum, mean and maximum):
+``check-clock`` on the base revision's final database with its extracted
+wires (minimum, mean and maximum), in release 1.1 (run r17) and in release
+1.0 (run r12). Release 1.1's new clock tree shortens ``clk`` by about
+0.48 ns at the slow corner and 0.18 ns at the fast corner, and the
+Liberty views of release 1.1 carry the new figures:
 
 .. list-table::
    :header-rows: 1
 
    * - clock
+     - release
      - slow
      - typical
      - fast
    * - ``clk``
+     - 1.1 (r17)
+     - 3.083 / 3.165 / 3.247 ns
+     - 1.981 / 2.041 / 2.105 ns
+     - 1.348 / 1.407 / 1.469 ns
+   * - ``reg_clk``
+     - 1.1 (r17)
+     - 0.339 / 0.351 / 0.365 ns
+     - 0.214 / 0.223 / 0.231 ns
+     - 0.145 / 0.151 / 0.156 ns
+   * - ``clk``
+     - 1.0 (r12)
      - 3.563 / 3.643 / 3.793 ns
      - 2.244 / 2.311 / 2.436 ns
      - 1.517 / 1.588 / 1.687 ns
    * - ``reg_clk``
+     - 1.0 (r12)
      - 0.462 / 0.467 / 0.471 ns
      - 0.289 / 0.294 / 0.299 ns
      - 0.193 / 0.198 / 0.203 ns
@@ -193,8 +215,9 @@ Liberty timing model at each of the slow, typical and fast corners, each
 written in a session that holds its corner alone, SPEF at each corner, the
 SDC of each mode and the pin view ``kpsd_pins.txt``, which lists every pin
 in order along its edge with its layer and centre. The LEF, Liberty, SDC
-and pin views of the base revision (run r12) are committed in
-``views/base``, and sign-off compares them with each new build.
+and pin views of the base revision are committed in ``views/base``
+(release 1.1, run r17; the LEF and pin view are unchanged since release
+1.0's run r12), and sign-off compares them with each new build.
 
 Chip integration must check
 ---------------------------

@@ -1087,11 +1087,11 @@ nets that the revision rewired read short of their routed wires (114 fF
 estimated, 167 fF routed on one index buffer's net). So the script then
 extracts the routed revision, repairs setup to 0.2 ns and hold against
 the extracted wires with its own moves, legalizes only the cells that this
-changes and routes their nets again. The resizer is told that the
-parasitics come from the routed wires: left on placement estimates, as
-the script's session had set them, it estimated every net again and found
-nothing to repair at +0.030 ns. The round cannot run in a session of its
-own: the router, given the revision's routed database in a new session,
+changes and routes their nets again; the resizer is told that the
+parasitics come from the routed wires, since the script's session had set
+them to placement estimates. In run r17 the round took the revision from
++0.030 ns to +0.271 ns by sizing up one buffer of the index nets. The
+round cannot run in a session of its own: the router, given the revision's routed database in a new session,
 stops on off-grid pin access patches that it reads as non-orthogonal
 wires (DRT-1010), as it did in run r10. Release 1.0 aimed at 0.05 ns after
 the tree and global routing and 0.1 ns in the round. Capacitance and slew are

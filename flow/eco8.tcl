@@ -591,11 +591,11 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
     close $spef
     read_spef -corner $corner $out_dir/eco8_$corner.spef
 }
-# This session estimated the parasitics from placement above, and the
-# repair would estimate every net again from placement: inside the script
-# it found no setup violation at +0.030 ns (run r17). The resizer is told
-# that the parasitics now come from the routed wires, so that it keeps the
-# extracted ones and estimates only the nets that it changes.
+# This session estimated the parasitics from placement above. The resizer
+# is told that they now come from the routed wires, so that it keeps the
+# extracted ones and estimates only the nets that it changes. In run r17 a
+# build without this line sized up the same buffer in its round, so the
+# line states the source rather than leaving it to the tool.
 est::set_parasitics_src detailed_routing
 read_sdc flow/constraints/kpsd_func.sdc
 set stage eco8_routed
