@@ -172,3 +172,21 @@ decided something are beside this table.
      - 0
      - clean (sign-off DRC, with the extra rules)
      - 883,845
+   * - `t16 to t18 <r17_setup_trials.rst>`_
+     - clock-tree stage and global route on r16's placement, before commit 0c18030
+     - setup trials: spine registers on their gate's tree (t17), repair at global route to 0.2 ns (t18); t16 stopped
+     - +0.391 (t16), +0.663 (t17) at the clock-tree stage; +0.085 (t17), +0.109 (t18) at global route
+     - 0.00
+     - +0.013, fast (global route)
+     - not routed
+     - not routed
+     - 869,486 (t18, global route)
+   * - `r17 <r17_release.rst>`_
+     - 0c18030 (base flow), 6565534 (8-connectivity script); both revisions from one clean checkout
+     - release 1.1: sign-off PASS with --record and with --release on both revisions; every own check passes; clock power 20.8 mW, total 149.5 mW (base)
+     - +0.333 (base), +0.271 (8-connectivity)
+     - 0.00
+     - +0.039 (base), +0.050 (8-connectivity), fast
+     - 0
+     - clean (sign-off DRC, with the extra rules in the recorded runs)
+     - 878,696 (base), 879,884 (8-connectivity)
