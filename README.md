@@ -159,7 +159,6 @@ Closed:
   checkout, `SIGNOFF PASS` with `--record` and then with `--release` on
   each, and every own check; `runs/signoff.csv` holds each revision's
   figures under its own name (`kpsd-base`, `kpsd-eco`)
-
 - release 1.1 (run r17): both revisions from one clean checkout with the
   goals of `signoff/kpsd.toml` judged, `SIGNOFF PASS` with `--record` and
   then with `--release` on each, and every own check; `runs/signoff.csv`
