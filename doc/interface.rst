@@ -64,7 +64,7 @@ Ports
      - 1
      -
      - north
-     - register port clock, 50 MHz
+     - register port clock, 50 MHz, which may stop between accesses
    * - ``reg_rst_n``
      - in
      - 1
@@ -225,7 +225,8 @@ beats, and bit 31 marks the first.
      - 0
    * -
      - 10
-     - record slot generation
+     - record slot generation: 0 in a label's first record after a core
+       reset, then alternating between that label's records
    * -
      - 9:0
      - height in lines, saturating at 1,023
@@ -352,10 +353,11 @@ ignore writes.
      - *V*\ :sub:`k-1` - *V*\ :sub:`k` modulo 2\ :sup:`40`, for *k* = 1 to 6,
        split as the volumes
 
-RC counters are cleared by a write of any value. A write to a read-only or
-unlisted address is ignored. ``BELT_LEVEL`` keeps bits 7:0 and reads 0 in
-bits 31:8. A core reset returns every register to its reset value. ``VOLUME`` addresses run from
-0x12 to 0x1F and ``DIFF`` addresses from 0x20 to 0x2B.
+RC counters are cleared by a write of any value, and a read leaves them
+unchanged. A write to a read-only or unlisted address is ignored.
+``BELT_LEVEL`` keeps bits 7:0 and reads 0 in bits 31:8. A core reset returns
+every register to its reset value. ``VOLUME`` addresses run from 0x12 to 0x1F
+and ``DIFF`` addresses from 0x20 to 0x2B.
 
 .. list-table::
    :header-rows: 1
@@ -391,10 +393,10 @@ Register timing
 ~~~~~~~~~~~~~~~
 
 The core makes an access at one ``clk`` edge. A read returns the register as
-it stood before that edge, and a write takes effect at it. With the core out
-of reset, the access edge is the third ``clk`` edge after the ``reg_clk`` edge
-at which the front end takes the request, which is the first ``reg_clk`` edge
-that samples ``reg_req`` high once the previous handshake has returned.
+it stood before that edge, and a write takes effect at it. The front end takes
+the request at the first ``reg_clk`` edge that samples ``reg_req`` high once
+the previous handshake has returned. The access edge is the third ``clk`` edge
+after the take or the fifth after ``rst_n`` rises, whichever is later.
 ``reg_ack`` rises at the third ``reg_clk`` edge after the access edge. These
 counts are exact in simulation, except that an edge of one clock at the same
 instant as an edge of the other may count on either side of it. In the
@@ -453,24 +455,28 @@ Requests that meet
    * - several blobs close at one line end
      - records leave in ascending label order
    * - host stalls ``rec_ready``
-     - records wait; labels of waiting records are reused only once their
-       record is read, so a long stall ends in label exhaustion
+     - records wait; a label is held out of use only while both of its
+       record slots wait, so a long stall ends in label exhaustion
        (``UNLABELLED``) and never in a lost record
    * - no free label
      - the image pixel is left unlabelled and counted; its blob's record
        misses it, and a run of such pixels forms no blob. Labels freed at a
        line end become ready one per clock edge, so with every label in use
-       a blob that starts in the first three columns of the next line can
+       a blob that starts in the first two columns of the next line can
        find none
    * - short segment
      - its marker is dropped and counted
    * - core reset (``rst_n``) alone
      - the core clears; blobs open or waiting and the result bank are lost;
        the register port waits for the core; pixels are ignored until the
-       first line start after release
+       first line start sampled at the third ``clk`` edge after ``rst_n``
+       rises or later; a record whose first beat has been transferred loses
+       its second beat, so the host starts a record at each beat with bit 31
+       at 1
    * - register-port reset (``reg_rst_n``) alone
      - the core keeps its state; an access in progress may or may not have
-       been made in the core and returns no ``reg_ack``
+       been made in the core and returns no ``reg_ack``; a ``reg_req`` still
+       high after the release is served as a new access
    * - both resets
      - the block starts clean
 

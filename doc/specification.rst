@@ -681,13 +681,16 @@ front end would start that access a second time.
      - effect
    * - ``rst_n`` alone
      - The core's state is cleared. Pixels are ignored until the first line
-       start after release, ``rec_valid`` is low, and a register request
-       waits in the front end. A request already up is served after release
+       start sampled at the third ``clk`` edge after ``rst_n`` rises or
+       later, ``rec_valid`` is low (a record whose first beat has been
+       transferred loses its second beat), and a register request waits in
+       the front end. A request already up is served after release
        (a write may then be applied twice, which every register tolerates).
    * - ``reg_rst_n`` alone
      - The core keeps its state. The front end drops its request and
        ``reg_ack``; the core drops its acknowledge when it sees the request
-       low, and the front end starts no request until it has seen that.
+       low, and the front end starts no request until it has seen that; a
+       ``reg_req`` still high is then served as a new access.
    * - both
      - Both sides start clean.
 
